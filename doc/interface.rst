@@ -1,0 +1,455 @@
+Helmsmana-CFG interface specification
+=====================================
+
+Helmsmana-CFG is the loop-mode configuration sequencer of one array DSP core.
+In array mode it delivers one 4,096-bit configuration context per cycle to the
+8x8 functional-unit array, 1,024 bits to each 16-FU quadrant, and it loads the
+next kernel's contexts over a 128-bit AXI4 read port while the current kernel
+runs. This document gives everything that is seen at the ports and registers of
+the top (``helm_cfg``) and of the hardened slice (``helm_slice``), with the
+outcome wherever two requests meet on one address or resource. The plan
+(doc/plan.rst) gives the floorplan, clocking and budgets.
+
+All cycle numbers count rising edges of ``clk``. "Sampled at edge n" means the
+value present just before edge n; "after edge n" means the value that a
+register takes at edge n.
+
+Sizes
+-----
+
+=============================  ========  ==========================================
+item                           value     note
+=============================  ========  ==========================================
+quadrants (slices)             4         ``u_slice0`` at the west end
+banks per slice                2         ``HELM_BANKS`` in rtl/helm_config.vh, 1 to 3
+contexts per bank              64        index 0 to 63
+context width                  4,096     1,024 bits per quadrant
+FU words per quadrant          16        64 bits each
+parts per quadrant             4         256 bits each, one SRAM per bank and part
+initiation interval (II)       1 to 64   contexts in a kernel
+stages                         1 to 16   bits of the stage mask
+rotating register file         8         entries, base 0 to 7
+kernels (descriptors)          256       kernel number 0 to 255
+fill FIFO                      256       entries of 256 bits (16 contexts)
+=============================  ========  ==========================================
+
+Context format
+--------------
+
+FU word ``f`` (0 to 15) of quadrant ``q`` is ``cfg_word[1024q+64f+63 : 1024q+64f]``.
+Part ``j`` of quadrant ``q`` is ``cfg_word[1024q+256j+255 : 1024q+256j]`` and holds
+FU words ``4j`` to ``4j+3``. The slice reads or changes only these fields:
+
+=========  ===========  ================================================================
+bits       field        slice action
+=========  ===========  ================================================================
+63:60      ``stage``    selects a bit of the issued stage mask
+59         ``op_en``    cleared when the stage is not active
+58         ``rf_we``    cleared when the stage is not active
+57         ``out_we``   cleared when the stage is not active
+56         ``pred_we``  cleared when the stage is not active
+55         ``st_en``    cleared when the stage is not active
+54:52      ``rf_wa``    plus the rotating base, modulo 8
+51:49      ``rf_ra1``   plus the rotating base, modulo 8
+48:46      ``rf_ra0``   plus the rotating base, modulo 8
+45:0       operation    passed unchanged
+=========  ===========  ================================================================
+
+A stage is active when ``stage_mask[stage]`` is 1. The address fields are
+offset in every word, active or not.
+
+In memory a context occupies 512 bytes from a 512-byte aligned address, little
+endian: byte ``b`` of the context holds bits ``[8b+7:8b]`` of the 4,096-bit
+word. AXI beat ``k`` (0 to 31) of a context therefore holds bits
+``[128k+127:128k]``, and beats ``2p`` and ``2p+1`` form part ``p`` (0 to 15),
+which goes to slice ``p/4`` as its part ``p mod 4``. Context ``c`` of a kernel
+lies at the descriptor's base address plus ``512c``.
+
+Kernel descriptor
+-----------------
+
+=========  ===============  =================================================
+bits       field            meaning
+=========  ===============  =================================================
+30:0       ``base``         context base address bits [39:9]
+31         reserved         reads as written
+37:32      ``ii_m1``        II minus 1
+41:38      ``stages_m1``    stage count minus 1
+45:42      ``exit_stage``   stage of the exit test, at most ``stages_m1``
+62:46      reserved         reads as written
+63         ``valid``        the descriptor may be loaded
+=========  ===============  =================================================
+
+A kernel loads its contexts 0 to II-1. A descriptor whose ``valid`` bit is 0 is
+never loaded, and an ``exit_stage`` above ``stages_m1`` is taken as
+``stages_m1``.
+
+Top ports
+---------
+
+Budgets are shares of the ``clk`` period and are held at the mean clock arrival
+of the port registers. Every functional input is driven by one
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+==========================  ====  =====  =====  =============================================
+port                        dir   width  edge   function
+==========================  ====  =====  =====  =============================================
+``clk``                     in    1      east   core clock, 945 MHz (A0), 983.04 MHz (B0)
+``rst_n``                   in    1      east   core reset, low active, asynchronous assert
+``apb_clk``                 in    1      east   APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``               in    1      east   APB reset, low active, asynchronous assert
+``scan_en``                 in    1      east   scan shift enable
+``test_mode``               in    1      east   bypasses the reset synchronizers
+``scan_in``                 in    19     east   scan chain inputs
+``scan_out``                out   19     east   scan chain outputs
+``cfg_word``                out   4096   south  configuration words, 35.39% output budget
+``cfg_valid``               out   4      south  one per quadrant, 35.39%
+``array_exit``              in    1      south  exit test result, 35.39% input budget
+``array_status``            in    4      south  nonzero aborts the kernel, 35.39%
+``vliw_cmd_valid``          in    1      east   command valid, 45.22%
+``vliw_cmd_ready``          out   1      east   command accepted when both are high
+``vliw_cmd_op``             in    1      east   0 start, 1 prefetch
+``vliw_cmd_kernel``         in    8      east   kernel number
+``vliw_done_valid``         out   1      east   one-cycle pulse, kernel ended
+``vliw_done_status``        out   2      east   how it ended (table below)
+``vliw_array_mode``         out   1      east   the array is executing contexts
+``axi_arvalid``             out   1      east   AXI4 read address channel, 50.14%
+``axi_arready``             in    1      east
+``axi_araddr``              out   40     east
+``axi_arlen``               out   8      east   always 15
+``axi_arsize``              out   3      east   always 4 (16 bytes)
+``axi_arburst``             out   2      east   always 1 (INCR)
+``axi_arid``                out   4      east   ``CTRL.axi_id``
+``axi_rvalid``              in    1      east   AXI4 read data channel, 50.14%
+``axi_rready``              out   1      east
+``axi_rdata``               in    128    east
+``axi_rresp``               in    2      east
+``axi_rlast``               in    1      east
+``axi_rid``                 in    4      east
+``ldst_in``                 in    1024   north  load/store bus, 50.14%
+``ldst_out``                out   1024   south  ``ldst_in`` two cycles later, 50.14%
+``apb_psel``                in    1      east   APB, 4 ns on ``apb_clk``
+``apb_penable``             in    1      east
+``apb_pwrite``              in    1      east
+``apb_paddr``               in    12     east   byte address, bits 1:0 ignored
+``apb_pwdata``              in    32     east
+``apb_prdata``              out   32     east
+``apb_pready``              out   1      east
+``apb_pslverr``             out   1      east
+==========================  ====  =====  =====  =============================================
+
+Quadrant ``q`` owns ``cfg_word[1024q+1023:1024q]``, ``cfg_valid[q]`` and bits
+``[256q+255:256q]`` of ``ldst_in`` and ``ldst_out``. Scan chain ``4q+c`` is
+chain ``c`` of slice ``q``; chains 16 and 17 are the top's core chains and
+chain 18 its APB chain.
+
+Done status
+~~~~~~~~~~~
+
+======  ==========================================================================
+value   meaning
+======  ==========================================================================
+0       the kernel ended after an accepted exit and its epilog
+1       the kernel was aborted by a nonzero ``array_status``
+2       the kernel's load failed on an AXI error (no context was issued)
+3       the kernel's descriptor is not valid (no context was issued)
+======  ==========================================================================
+
+Normal operation
+----------------
+
+VLIW commands
+~~~~~~~~~~~~~
+
+A command is accepted at an edge where ``vliw_cmd_valid`` and
+``vliw_cmd_ready`` are both sampled high. The block holds one command at a time
+in its command register, and ``vliw_cmd_ready`` (a register output) is high
+when that register is empty and the core is out of reset. A command stays in
+the register until it can be taken:
+
+- a start is taken when no kernel is running, waiting for its load or draining;
+- a prefetch is taken when it needs no load, or when the loader can accept a job.
+
+``vliw_cmd_ready`` is therefore low while a start waits behind a running kernel
+or a prefetch waits for the loader.
+
+A kernel is *resident* when a bank tag holds its number in the state loading,
+loaded, pending or running and the tag is not stale. A start of a resident,
+loaded or pending kernel needs no descriptor read: it uses the loop parameters
+that its tag copied at load time.
+
+Start latency
+~~~~~~~~~~~~~
+
+When a start of a loaded or pending kernel is accepted at edge n while no
+kernel is running, context 0 is in the controller's issue register after edge
+n+2 and ``cfg_valid`` and ``cfg_word`` show it after edge **n+6**. This start
+latency of 6 cycles is fixed. A start that must wait for a load issues context
+0 no earlier than 2 cycles after its tag turns loaded.
+
+Context sequence
+~~~~~~~~~~~~~~~~
+
+A kernel has II contexts, S stages and exit stage E. The loop controller keeps
+the context index ``i``, the stage mask ``M`` (bit ``s`` set while an iteration
+is in stage ``s``) and the rotating base ``r``. A kernel starts with
+``i = 0``, ``M = 1`` and ``r = 0``. Each cycle in which ``M`` is nonzero the
+controller issues context ``i`` with mask ``M`` and base ``r`` to all four
+slices, which present it at ``cfg_word`` 4 cycles later, one context per cycle
+with no gap. From each issued state the next is:
+
+1. ``wrap`` is ``i == II-1``; the next index is 0 on a wrap, else ``i+1``.
+2. On a wrap the mask shifts left by one, bits at and above S are dropped, and
+   bit 0 is set (a new iteration enters) unless an exit has been accepted in
+   this kernel, now or earlier. The base steps to ``(r+1) mod 8``.
+3. If an exit is accepted now, the iterations younger than the exiting one are
+   squashed. Without a wrap this clears mask bits 0 to E-1. On a wrap the shift
+   of step 2 comes first and the clear covers bits 0 to E, so that the exiting
+   iteration, now in stage E+1, is the youngest left.
+4. If a nonzero status is accepted now, the mask is cleared.
+
+The kernel ends when the mask becomes zero. Contexts already issued still reach
+``cfg_word``. Example: II 2, S 4, E 2, mask 1111 at index 1 with an exit
+accepted gives mask 1000 at index 0, and the kernel issues contexts 0 and 1
+once more with that mask before it ends.
+
+Array exit and status
+~~~~~~~~~~~~~~~~~~~~~
+
+``array_exit`` and ``array_status`` are sampled at every edge. They are
+accepted at edge m only when ``cfg_valid`` is high in the cycle before edge m
+(a context of the running kernel is at the array) and the kernel has not yet
+ended. An accepted exit decides the context that enters the issue register at
+edge m itself. An exit is accepted at most once per kernel; later ones are
+ignored. An accepted nonzero status aborts the kernel, wins over an exit
+sampled at the same edge, and is recorded in ``ERROR``. Levels that are still
+high from an earlier kernel are therefore ignored until the next kernel's first
+context is at ``cfg_word``.
+
+Handback
+~~~~~~~~
+
+``vliw_array_mode`` is high exactly in the cycles in which ``cfg_valid`` is
+high. In the first cycle after a kernel's last context has left ``cfg_word``,
+``vliw_array_mode`` is low and ``vliw_done_valid`` is high for one cycle with
+the status. A start that fails (status 2 or 3) pulses ``vliw_done_valid``
+within 8 cycles of being taken, or of its load failing, and never raises
+``vliw_array_mode``. A prefetch never pulses ``vliw_done_valid``. Done pulses
+come in the order of the starts.
+
+Bank tags and loads
+~~~~~~~~~~~~~~~~~~~
+
+Each bank has a tag: kernel number, state, stale flag and the loop parameters
+(II, stage count, exit stage) copied from the descriptor when its load began.
+
+========  ====  ==================================================================
+state     code  meaning
+========  ====  ==================================================================
+empty     0     holds nothing
+loading   1     a load is writing this bank
+loaded    2     holds a complete kernel
+pending   3     holds a complete kernel that a prefetch named and no start has used
+running   4     the running kernel's contexts are read from this bank
+failed    5     the last load into this bank ended with an AXI error
+========  ====  ==================================================================
+
+A prefetch of a loaded kernel makes its tag pending, and a prefetch of a
+loading, pending or running kernel changes nothing. Any other start or
+prefetch (a miss, a failed or a stale kernel) asks the loader for a load, except
+that a start of a kernel whose tag is failed and not stale ends at once with
+status 2. At the end of a kernel its bank becomes loaded, or empty if the tag
+was made stale while it ran.
+
+A load chooses its bank when its descriptor has been read and found valid,
+in this order, lowest bank number first within each step:
+
+1. the failed bank that holds this kernel;
+2. an empty or failed bank;
+3. a loaded bank;
+4. for a start only, a pending bank.
+
+Loading, running and pending banks are otherwise never taken. A prefetch that
+finds no bank is still accepted by the loader, which reads its contexts into
+the 16-context fill FIFO and writes none until a bank frees. A start taken
+while the loader holds such a bankless prefetch gets a bank for it by the same
+order if the prefetch is of the start's own kernel; otherwise the prefetch is
+abandoned. A start that misses while the loader is busy with a load that has a
+bank waits for it to end. The bank of a prefetch's load turns pending at the
+end, and the bank of a start's load starts running.
+
+A tag turns loaded (or pending) only after the last fill write of its load has
+been written into the slices' SRAMs, so the first read of a new kernel never
+meets a write.
+
+Loader and AXI
+~~~~~~~~~~~~~~
+
+A load reads contexts 0 to II-1 as 16-beat INCR bursts of 16-byte beats
+(``arlen`` 15, ``arsize`` 4, ``arburst`` 1), two bursts per context, in address
+order, on ID ``CTRL.axi_id``. At most four bursts are outstanding, and a burst's
+address is sent only when the fill FIFO has room for all of its data.
+``axi_rready`` is high whenever the core is out of reset. A beat is in error
+when ``axi_rresp`` is not 0, ``axi_rid`` differs from the ID sent, or
+``axi_rlast`` is wrong for its place in the burst.
+
+With the bench's memory (first beat 32 cycles after the address handshake, then
+one beat per cycle), a 64-context load takes at most 2,100 cycles from the
+acceptance of its prefetch to the tag turning pending, and under 2,100 is met
+with the loader idle at acceptance.
+
+On an error the load stops sending addresses, and its tag turns failed with its
+kernel number. Every beat still outstanding is accepted and dropped, and the
+FIFO is emptied, before the next load sends its first address. A start waiting
+on the load ends with status 2 (``ERROR`` records the kernel number).
+
+Slice behaviour
+~~~~~~~~~~~~~~~
+
+The slice has no state beyond its banks and pipeline registers. Its issue bus
+(``issue_valid``, ``issue_bank``, ``issue_index``, ``issue_stage_mask``,
+``issue_rrb``) sampled at edge m is read from bank ``issue_bank`` at index
+``issue_index``, gated and offset, and appears at ``cfg_word`` and
+``cfg_valid`` after edge m+3. With ``issue_valid`` low the banks are not read,
+``cfg_valid`` is low after edge m+3 and ``cfg_word`` keeps its last value. Its
+fill bus sampled at edge m is written into bank ``fill_bank``, part
+``fill_part``, index ``fill_index`` at edge m+1. If that SRAM is also read at
+edge m+1, the read wins and the write is dropped; the top never lets this
+happen, and an assertion in the slice reports it. ``ldst_in`` sampled at edge m
+is at ``ldst_out`` after edge m+1. The slice registers ``rst_n`` at its east
+edge and resets from that register: ``cfg_valid`` and the five enables of every
+FU word at ``cfg_word`` are 0 from the second edge after ``rst_n`` is sampled
+low.
+
+========================  ====  =====  =====  ================================
+slice port                dir   width  edge   note
+========================  ====  =====  =====  ================================
+``clk``                   in    1      east
+``rst_n``                 in    1      east   synchronous, from the top
+``issue_valid``           in    1      east
+``issue_bank``            in    2      east
+``issue_index``           in    6      east
+``issue_stage_mask``      in    16     east
+``issue_rrb``             in    3      east
+``fill_valid``            in    1      east
+``fill_bank``             in    2      east
+``fill_index``            in    6      east
+``fill_part``             in    2      east
+``fill_data``             in    256    east
+``cfg_word``              out   1024   south  part ``j`` under SRAM column ``j``
+``cfg_valid``             out   1      south
+``ldst_in``               in    256    north  M5, over the SRAM columns
+``ldst_out``              out   256    south  M5, under the SRAM columns
+``scan_en``               in    1      east
+``test_mode``             in    1      east
+``scan_in``               in    4      east
+``scan_out``              out   4      east
+========================  ====  =====  =====  ================================
+
+APB registers
+-------------
+
+APB accesses are 32 bits wide. Registers in the APB domain answer with
+``apb_pready`` high in the first access cycle. Registers in the core domain are
+reached through one request and acknowledge crossing, and ``apb_pready`` stays
+low until the core side answers (about 6 ``apb_clk`` cycles). An access to an
+address that is not in the map completes at once with ``apb_pslverr`` high and
+no effect.
+
+==============  ======  ======  =====  ================================================
+address         name    domain  type   contents
+==============  ======  ======  =====  ================================================
+0x000 + 8d      DESC_LO APB/core  RW   write: staging register; read: descriptor d [31:0]
+0x004 + 8d      DESC_HI core    RW     write: commit; read: descriptor d [63:32]
+0x800           CTRL    core    RW     [3:0] ``axi_id``, reset 0; other bits read 0
+0x804           STATUS  core    RO     [0] kernel running, [1] loader busy,
+                                       [2] command register full
+0x808           ERROR   core    W1C    [0] load error, [1] abort, [2] invalid descriptor,
+                                       [15:8] kernel of the last load error,
+                                       [19:16] last abort status
+0x810 + 4b      TAG_b   core    RO     [7:0] kernel, [10:8] state, [11] stale,
+                                       [17:12] II-1, [21:18] stages-1, [25:22] exit stage
+0x820           KERNELS core    RO     kernels ended (any status), wraps at 2^32
+0x824           CONTEXTS core   RO     contexts issued, wraps at 2^32
+0x828           LOADS   core    RO     loads completed without error, wraps at 2^32
+0x830           STAGE   APB     RO     the staging register
+==============  ======  ======  =====  ================================================
+
+``d`` is 0 to 255 and ``b`` is 0 to ``HELM_BANKS``-1; TAG addresses of absent
+banks are not in the map. Reset values are 0. A write to a read-only register
+completes without error and has no effect.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+A write to any ``DESC_LO`` address only loads the staging register, in the APB
+domain, and completes at once. A write to ``DESC_HI`` of descriptor d crosses
+to the core and commits ``{pwdata, staging}`` to descriptor d in one SRAM
+write, so no reader ever sees half a descriptor. Reads of ``DESC_LO`` and
+``DESC_HI`` return the committed descriptor, never the staging register.
+
+A commit of descriptor d makes every tag that holds kernel d stale:
+
+- an empty, loaded, pending or failed tag becomes empty;
+- a loading tag's load is abandoned, drained as after an error, and its tag
+  becomes empty; a start waiting on it asks for a new load, which reads the new
+  descriptor;
+- a running tag keeps running on its own copy and becomes empty at the end, so
+  the next start of d loads again.
+
+A bankless prefetch of d in the loader is abandoned.
+
+Descriptor table port
+~~~~~~~~~~~~~~~~~~~~~
+
+The loader and APB share the table's single port. The loader wins a cycle in
+which both ask, and APB waits. A load reads the descriptor in one cycle, so it
+sees either the whole old or the whole new descriptor: a commit that comes after
+the loader's read makes that load stale as above.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released two edges of its
+own clock after its pin rises, by a synchronizer. With ``test_mode`` high the
+synchronizers are bypassed and the pins reset directly. Except in those
+synchronizers, all flops reset synchronously, and every clock gate is open
+while its domain is in reset.
+
+Core reset alone (``rst_n`` low, APB running):
+
+- every core register returns to reset: no kernel runs, every tag is empty,
+  the loader is idle, ``CTRL``, ``ERROR`` and the counters are 0;
+- ``cfg_valid``, ``vliw_array_mode``, ``vliw_done_valid``,
+  ``vliw_cmd_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the second
+  edge after ``rst_n`` falls until the core is out of reset, and the slices'
+  enables at ``cfg_word`` are 0;
+- the descriptor table keeps its contents;
+- an APB access to a core register completes with ``apb_pslverr`` high and no
+  effect. A ``DESC_HI`` write that had already crossed when the reset was
+  asserted may or may not take effect. After its reset the core side takes no
+  request until the APB side's request has been seen low;
+- APB-domain registers and ``DESC_LO`` writes work as usual;
+- the AXI interconnect is reset with the core, so no beat of an earlier load
+  arrives afterwards.
+
+The core is out of reset, and ``vliw_cmd_ready`` may rise, no earlier than 4
+edges after ``rst_n`` rises. A command accepted in the first cycle in which
+``vliw_cmd_ready`` is high is handled as at any other time.
+
+APB reset alone (``apb_rst_n`` low, core running):
+
+- the staging register and the APB side of the crossing return to reset, and
+  ``apb_pready`` is low while the APB domain is in reset;
+- kernels, loads and core registers are not affected. A ``DESC_HI`` write
+  already crossing may or may not take effect;
+- the first access after the reset ends completes normally.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` are high in shift. Each chain stays inside one
+clock domain: chains 0 to 17 on ``clk`` and chain 18 on ``apb_clk``. The
+synchronizers' flops are not on any chain. The chains invert, because the kit's
+scan flop has only an inverted output; a test pattern tool reads the inversion
+from the chain order file of each level.
