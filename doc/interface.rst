@@ -341,7 +341,6 @@ slice port                dir   width  edge   note
 ``ldst_in``               in    256    north  M5, over the SRAM columns
 ``ldst_out``              out   256    south  M5, under the SRAM columns
 ``scan_en``               in    1      east
-``test_mode``             in    1      east
 ``scan_in``               in    4      east
 ``scan_out``              out   4      east
 ========================  ====  =====  =====  ================================
