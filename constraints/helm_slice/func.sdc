@@ -1,0 +1,3 @@
+# helm_slice functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] helm_slice.sdc]

@@ -1,0 +1,3 @@
+# helm_slice scan shift
+set sdc_mode shift
+source [file join [file dirname [info script]] helm_slice.sdc]

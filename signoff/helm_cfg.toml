@@ -1,0 +1,58 @@
+include = "signoff/helm_cfg.limits.toml"
+design = "designs/helm_cfg.json"
+
+[files]
+synth = "build/synth/helm_cfg/helm_cfg.v"
+def = "build/layout/helm_cfg/final.def"
+gds = "build/layout/helm_cfg/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/helm_cfg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/helm_cfg/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is 16 beats of 16 bytes, INCR, as the specification fixes"
+
+# Driver and load on every port, and the budgets of ports that the limits leave out
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_en", "scan_in", "test_mode", "rst_n", "apb_rst_n"]
+input_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out"
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]

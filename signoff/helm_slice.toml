@@ -1,0 +1,59 @@
+include = "signoff/helm_slice.limits.toml"
+design = "designs/helm_slice.json"
+
+[files]
+synth = "build/synth/helm_slice/helm_slice.v"
+def = "build/layout/helm_slice/final.def"
+gds = "build/layout/helm_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/helm_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/helm_slice/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Slice budgets, derived from the top's in doc/plan.rst
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "issue_*", "fill_*"]
+modes = ["func"]
+input_pct = [0.0, 66.0]
+
+[[timing.port]]
+name = ["cfg_word", "cfg_valid"]
+modes = ["func"]
+output_pct = [0.0, 42.39]
+
+[[timing.port]]
+name = "ldst_in"
+modes = ["func"]
+input_pct = [0.0, 57.14]
+
+[[timing.port]]
+name = "ldst_out"
+modes = ["func"]
+output_pct = [0.0, 57.14]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+input_pct = [0.0, 72.0]
+
+[[timing.port]]
+name = "scan_out"
+output_pct = [0.0, 72.0]
