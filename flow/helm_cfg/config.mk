@@ -1,0 +1,54 @@
+# Top (helm_cfg) layout settings
+
+export DESIGN_NAME     = helm_cfg
+export DESIGN_NICKNAME = helm_cfg
+export PLATFORM        = asap7
+
+LEVEL_DIR   := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR  := $(abspath $(LEVEL_DIR)/../common)
+
+# The placed slice's views, written next to this level's work folder
+SLICE_VIEWS ?= $(abspath $(WORK_HOME)/../helm_slice/views)
+
+# Libraries
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(SLICE_VIEWS)/helm_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/helm_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/helm_slice_fast.lib
+
+# Repairs must not bring back a flop without a scan twin
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_post.tcl
+
+# Signals on M1 to M7; M8 and M9 carry the grid
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place_post.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place_repair_post.tcl
+export HOLD_SLACK_MARGIN             = 0
+export TNS_END_PERCENT               = 100

@@ -1,0 +1,48 @@
+# Slice (helm_slice) layout settings
+
+export DESIGN_NAME     = helm_slice
+export DESIGN_NICKNAME = helm_slice
+export PLATFORM        = asap7
+
+LEVEL_DIR   := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR  := $(abspath $(LEVEL_DIR)/../common)
+
+# Libraries
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Repairs must not bring back a flop without a scan twin
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_post.tcl
+
+# Routing stays on M1 to M5, so the top can cross on M6 and M7
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/global_place_post.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/place_repair_post.tcl
+export HOLD_SLACK_MARGIN             = 0
+export TNS_END_PERCENT               = 100

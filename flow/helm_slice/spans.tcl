@@ -1,0 +1,37 @@
+# Spans: column<j> is SRAM column j, channel<j> the channel east of it, sram and
+# strip the heights of the SRAM rows and of the south strip
+proc slice_span { edge span } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin 0.5
+  set columns {}
+  set sram_bottom ""
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    regexp {part\D{0,3}([0-9]+)} [$inst getName] -> part
+    set box [$inst getBBox]
+    dict set columns $part [list [$box xMin] [$box xMax]]
+    if { $sram_bottom eq "" || [$box yMin] < $sram_bottom } {
+      set sram_bottom [$box yMin]
+    }
+  }
+  if { [regexp {^column([0-9]+)$} $span -> part] } {
+    lassign [dict get $columns $part] low high
+  } elseif { [regexp {^channel([0-9]+)$} $span -> part] } {
+    set low [lindex [dict get $columns $part] 1]
+    set high [expr { [dict exists $columns [expr { $part + 1 }]] ?
+      [lindex [dict get $columns [expr { $part + 1 }]] 0] : [$die xMax] }]
+  } elseif { $span eq "sram" } {
+    set low $sram_bottom
+    set high [$die yMax]
+  } elseif { $span eq "strip" } {
+    set low [$die yMin]
+    set high $sram_bottom
+  } else {
+    utl::error FLW 545 "Unknown pin span $span."
+  }
+  return [list [expr { double($low) / $dbu + $margin }] [expr { double($high) / $dbu - $margin }]]
+}
