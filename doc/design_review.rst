@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and were given only the requirements and the
+plan. Each row is a fault they could show with a concrete case. The plan was
+fixed before the RTL was written, and every row names the test or run that
+covers it. Run names are the testbench's plusargs (``+test=NAME``) or the
+records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A spare transport register in the middle channel reaches only quadrants
+       0 and 1, so one 4,096-bit word mixes contexts c and c+1, and the
+       latency the kernels are scheduled for moves from 4 to 5.
+     - serious
+     - The latency from the issue register to the south pins is exactly 4 in
+       every quadrant. There is no spare register, so the hop to slice 0 must
+       close in one cycle at B0.
+     - Testbench check that all four quadrants carry the same context in
+       every cycle (every run). Placed slack of the hop to slice 0 at the slow
+       corner (runs/ placement records).
+   * - R2
+     - The mask empties at cycle N+1 and the front end gets the array back at
+       N+2, while the last epilog contexts reach ``cfg_word`` at N+2 to N+4,
+       so VLIW bundles and epilog operations share the top row.
+     - serious
+     - A 4-deep copy of the issue valid in the top. Done and array mode low
+       follow the last context out of the slices.
+     - Testbench handback check, every cycle of every run.
+   * - R3
+     - An exit still high from the kernel that just ended, or a sticky status,
+       ends the next kernel before any of its contexts reach the array.
+     - serious
+     - Exit and status are accepted only while ``cfg_valid`` is high for the
+       running kernel, from a flop-based qualifier folded into the
+       precomputed next states.
+     - ``+test=abort`` (exit and status held high across a kernel switch).
+   * - R4
+     - With prefetch K1 then start K0 as the usual pattern, prefetch K2 can
+       evict K1 before it runs, so every switch waits for two loads. With one
+       bank every prefetch evicts the kernel about to run.
+     - serious
+     - A pending state in the tag. A load never takes a running or pending
+       bank, a prefetch without a bank waits in the loader, and only a start
+       may take a pending bank.
+     - ``+test=prefetch`` and the workload's ``context_rate_pct`` and
+       ``kernel_load_cycles``. The runs at one and three banks are listed as
+       open in the README.
+   * - R5
+     - A tag turns valid when the last part leaves the fill buffer, two
+       register stages before the slice's SRAM. A start in the next cycle
+       reads that SRAM on the same edge and the part is lost.
+     - minor
+     - The tag turns loaded only after the last fill write has been written
+       into the slice's SRAM.
+     - Slice assertion that a read and a fill write never meet on one SRAM,
+       with ``+test=kernels`` starting a kernel in the first cycle its load
+       allows.
+   * - R6
+     - Every start reads the single-port descriptor table after the loader's
+       read of the preceding prefetch, so each kernel loses two cycles and the
+       rate figure falls below 100. The figure had no defined denominator.
+     - minor
+     - Loop parameters are copied into the bank tag at load time and a
+       resident start uses them. The rate counts from each kernel's first
+       context at the pins to its last.
+     - Workload run: ``context_rate_pct`` and the start latency of 6.
+   * - R7
+     - Burst 0 of a load returns DECERR. The tag stays invalid, the waiting
+       start never gets done and the front end hangs, and up to 63 beats of
+       the failed load arrive later and shift the next load's contexts.
+     - serious
+     - A failed load marks its tag failed with the kernel number, a waiting
+       start ends at once with status 2, and every outstanding beat is
+       drained before the next load's data is used.
+     - ``+test=axi_errors`` (error on the first, a middle and the last burst,
+       for a start and for a prefetch).
+   * - R8
+     - The descriptor SRAM has no write mask, so a 32-bit APB write is a
+       read-modify-write. A prefetch between the two halves of a rewrite
+       reads a new base with the old II, and the loader and controller read
+       the descriptor at different times.
+     - serious
+     - The low word waits in a staging register and the high word commits all
+       64 bits in one write. A commit makes that kernel's tags stale and
+       abandons its load, and a start uses the parameters stored in its tag.
+     - ``+test=descriptors`` (rewrite while resident, loading and running, and
+       with a bankless prefetch).
+   * - R9
+     - With synchronous resets the clock gates are closed after the first
+       reset edge, so gated registers keep their power-up state and
+       ``cfg_valid`` is unknown after reset.
+     - serious
+     - Every clock gate is open while its domain is in reset.
+     - Four-state simulation after reset (simulator, project script) and
+       ``+test=core_reset``.
+   * - R10
+     - An APB write has crossed and changed the SRAM when the core reset is
+       asserted. The master gets PSLVERR although the write took effect, and
+       a short reset can let the core repeat it.
+     - minor
+     - Such a write may or may not take effect, and after its reset the core
+       side waits for the request to drop before it accepts another.
+     - ``+test=core_reset`` (core reset during a descriptor commit).
+   * - R11
+     - II 2, four stages, exit stage 2, mask 1111, exit at context 1 so the
+       next context wraps. Clearing before the shift leaves 1100, and the
+       iteration that was in stage 1 runs stages 2 and 3, stores included.
+     - minor
+     - On a wrap the shift comes first and the clear covers the exit stage
+       itself.
+     - ``+test=exits`` (an exit at every context index for II 1, 2 and 64).
+   * - R12
+     - Slice 0 took its synchronous reset from the top's synchronizer over the
+       900 um hop and fanned it out to about 2,900 flops in the same cycle,
+       about 1,046 ps at the slow corner, which misses B0 with no legal ECO.
+     - serious
+     - Each slice registers ``rst_n`` at its east edge and distributes it in
+       the next cycle.
+     - Reset paths in placed timing at both levels (runs/ placement records).
+   * - R13
+     - Slice 0's clock crosses 870 um of M6 whose wire delay does not scale
+       with the corner, against the top's own flops which do. Balanced at the
+       fast corner, the top's flops end up about 200 ps late at the slow one.
+     - serious
+     - The top is balanced at the slow corner against the slices' slow views,
+       the fast corner's offset goes into the buses' hold budget, and the
+       trunk has a double-width rule.
+     - Flat timing across the levels at both corners (open until the first
+       routed top).
+   * - R14
+     - Port registers must lie within 5% of the period of their mean, 52.9 ps
+       at A0 and 50.9 ps at B0. A0 can pass at 52 ps and the ECO cannot
+       rebuild the tree for B0.
+     - minor
+     - A0's trees are held to 50.9 ps by the project's own skew check.
+     - Skew check on A0's routed databases (open until the first clock tree).
+   * - R15
+     - The sign-off analysis adds the locked SRAM power to each SRAM's own
+       Liberty power (about 2.7 mW at this clock), so each slice SRAM counts
+       about 5.7 mW, and the top's 2 mW cannot be represented as stated.
+     - minor
+     - The locked figures stay as the requirement states them, and the grid
+       is sized for the larger totals. doc/plan.rst states the difference.
+     - The sign-off drop analysis at each level (open until the first routed
+       database).
+   * - R16
+     - A slice ``clk`` pin on the centre line lands over column 2's SRAM,
+       which blocks M1 to M4, and ``ldst_in`` pins above the channels cannot
+       reach M5 over the SRAMs because M5 runs only north and south.
+     - minor
+     - ``clk`` is on the east edge, and ``ldst_in`` and ``ldst_out`` sit on M5
+       above and below the SRAM columns.
+     - The CI floorplan check of pin sides and layers.

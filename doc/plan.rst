@@ -1,0 +1,211 @@
+Helmsmana-CFG plan
+==================
+
+Helmsmana-CFG is the loop-mode configuration sequencer of one array DSP core in
+a radio baseband SoC. The core is a VLIW front end coupled to an 8x8 array of
+functional units, in the style of the coarse-grained arrays described in
+*Mapping of nomadic multimedia applications on the ADRES reconfigurable array
+processor* (section 2): in array mode the controller runs a modulo-scheduled
+kernel as a loop over its configuration contexts until the array signals a
+data-dependent exit. This block stores those contexts and delivers one
+4,096-bit context per cycle, 1,024 bits to each 16-FU quadrant. It disables
+each operation outside its pipeline stage, so prolog and epilog need no code
+of their own, and it offsets the local register-file addresses by the rotating
+base. While one kernel runs, the next one is loaded over AXI into the idle
+bank.
+
+The ports, registers and all behaviour are specified in doc/interface.rst.
+This document covers the partitions, the pipeline, clocking, floorplan, power
+and budgets, and derives the main sizes and margins.
+
+Levels
+------
+
+========  ==============  =========  ============================================
+level     module          instances  memories
+========  ==============  =========  ============================================
+slice     ``helm_slice``  4          8 x ``fakeram7_64x256`` (2 banks x 4 parts)
+top       ``helm_cfg``    1          2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
+========  ==============  =========  ============================================
+
+The slice is hardened once and placed four times, ``u_slice0`` at the west end
+for quadrant 0. It is instantiated without parameter overrides. The bank count
+is ``HELM_BANKS`` in rtl/helm_config.vh (1 to 3); at 2 the block holds
+4 x 8 + 3 = 35 SRAMs. One bank would stall every kernel switch for a full load
+of about 2,100 cycles, and three keep two kernels resident at 1.5 times the
+slice's SRAM area.
+
+Context pipeline
+----------------
+
+=====  =========================  ==================================================
+edge   where                      what happens
+=====  =========================  ==================================================
+n      top, loop controller       next context chosen into the issue register
+n+1    slice, east edge           issue bus captured (bank, index, mask, base)
+n+2    slice SRAMs                the running bank's four SRAMs read the index
+n+3    slice, per column          bank select into the read register
+n+4    slice, south strip         stage gating and base add into the output register
+=====  =========================  ==================================================
+
+The latency from the issue register to ``cfg_word`` is exactly 4 cycles in all
+four quadrants. The requirement allows 5; we keep the fifth in hand rather than
+plan a register that only some quadrants would see. The issue register drives
+all four slices directly, so the hop from the loop controller to slice 0 must
+close in one cycle at B0 (see Budgets).
+
+The top keeps its own 4-deep copy of the issue valid. It tells the controller
+when a context is at the array, which qualifies ``array_exit`` and
+``array_status`` and times the handback to the front end.
+
+Exit loop
+---------
+
+The exit is the one loop that cannot be pipelined, since the kernels are
+scheduled for a fixed exit latency. ``array_exit`` arrives 35.39% into the
+period at the south edge, below the loop controller. The controller computes
+both next states (exit taken and not taken) from its own registers a cycle
+ahead, so that the input only selects between them in front of about 40
+flops: the context index, stage mask, rotating base, issue valid and the
+exit-taken flag. The qualifier comes from a flop.
+
+Clocks and resets
+-----------------
+
+=============  ========  ============================  ============================
+clock          port      func                          shift
+=============  ========  ============================  ============================
+``core_clk``   ``clk``   1,058.2 ps (A0), 1,017.25 (B0)  10 ns
+``apb_clk``    ``apb_clk``  10 ns, asynchronous        10 ns
+=============  ========  ============================  ============================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Timing is
+signed off at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and with 10% on
+the SRAMs, whose views are typical only. Hold is also checked at FF.
+
+Each domain has its own reset synchronizer (asynchronous assert, release two
+edges later) behind a wrapper, and a third one brings the core reset into the
+APB domain so that APB accesses to core registers end with an error while the
+core is in reset. ``test_mode`` bypasses all three. Every other flop resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Each
+slice registers its ``rst_n`` at the east edge and resets from that flop, so
+the reset takes one cycle to each slice and one inside it. Every clock gate is
+open while its domain is in reset, so that gated registers see the reset.
+
+Clock gates are the kit's ICG cell behind a wrapper with its test enable on
+``scan_en``. Gated groups are the slice's fill, read and output registers, the
+loader's data path and the controller's counters. The load/store pass-through
+is never gated.
+
+Each slice builds its own tree from its east-edge ``clk`` pin. The top's tree
+drives the four slice pins, its three SRAMs and its own flops. Its trunk runs
+on M6 over the slices with a double-width rule and buffers in the channels,
+and it is balanced at the slow corner against the slices' insertion delay as
+their slow views state it. The fast corner's offset (up to about 100 ps at
+slice 0) goes into the hold budget of the top-to-slice buses. Port registers
+must lie within 5% of the period of their mean arrival, 52.9 ps at A0 and
+50.9 ps at B0. The B0 ECO cannot rebuild a tree, so A0's trees are held to
+50.9 ps by the project's own skew check.
+
+Scan
+----
+
+Scan is full, except for the synchronizers' flops. Chains stay inside one
+clock domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. The slice has 4 chains; the top has 2 core chains
+and 1 APB chain. Each chain has its own top port, 19 in all. In shift both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high. Flops are
+swapped for scan flops and stitched by location in the layout flow.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The eight SRAMs (33.25 x 46.8 um, pins on one edge on M4) stand in four
+columns, one for each part ``j``, west to east. In each column bank 1's SRAM
+is flush with the north edge and bank 0's is directly below it. Both are
+mirrored (FN) so that their pins face the channel to their east, and column 0
+is flush with the west edge. A channel holds the pin access of its column, the
+fill fanout, the bank mux and the read registers of its part. A strip along
+the south edge holds stage gating, the output registers, both pass-through
+stages and the output buffers, with ``cfg_word`` part ``j`` on the south edge
+under column ``j``. The east edge takes the clock and the issue and fill buses.
+``ldst_in`` sits on M5 above the SRAM columns and runs straight south over
+them (the SRAMs block only M1 to M4) to the strip, and ``ldst_out`` leaves on
+M5 below them. Signals route on M1 to M5. The grid is M1 and M2 rails with M5
+straps, which are the slice's supply pins, so M6 and M7 above the slice stay
+free for the top.
+
+The outline follows from the first synthesis and the required 48% starting
+utilization at 2.4:1. Its derivation and final size are in
+flow/helm_slice/floorplan.tcl and the placement record in runs/.
+
+Top
+~~~
+
+The four slices sit in a row with 10 um channels, and the top's own region
+(about 90 um wide) is at the east end. In it the loop controller is at the
+south by the ``array_exit`` pin, the loader and its two fill buffers at the
+east edge by the AXI pins, the descriptor table between them and the APB logic
+at the north. Strips along the north and south edges hold the port buffers in
+the slices' pin order. The issue and fill buses and the clock trunk leave the
+top's region on M6 over the slices and drop into the channel east of each
+slice, with repeaters in the channels. Signals route on M1 to M7. M8 and M9
+carry the grid, the M9 straps are the block's supply pins, and via stacks
+reach the slices' M5 straps.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 1.5% in the slice and 1.5% in
+the top, since the two drops add. For the analysis each slice SRAM draws 3 mW
+and each top SRAM 2 mW. The sign-off analysis adds these to each SRAM's own
+Liberty power, about 2.7 mW at this clock, so it counts about 5.7 mW and
+4.7 mW. We keep the specification's figures as stated and size the grid for
+the larger, pessimistic totals.
+
+Budgets
+-------
+
+Port budgets are B0's delays as shares of the period, so A0 keeps the same
+fractions.
+
+================================  =======  ========  ========
+interface                         share    A0 (ps)   B0 (ps)
+================================  =======  ========  ========
+``cfg_word``, ``cfg_valid`` out   35.39%   374.5     360
+``array_exit``, ``array_status``  35.39%   374.5     360
+``vliw_*``                        45.22%   478.5     460
+``axi_*``                         50.14%   530.6     510
+``ldst_in``, ``ldst_out``         50.14%   530.6     510
+``apb_p*``                        40%      4,000     4,000
+================================  =======  ========  ========
+
+================================  ==============================================
+item                              figure
+================================  ==============================================
+loop controller to slice 0        about 900 um on M6 in one cycle, repeaters in
+                                  every channel: about 560 ps of wire and
+                                  buffers, 730 ps in all at the slow corner,
+                                  against 1,017 ps at B0
+reset to the slices               one cycle to each slice's east-edge reset
+                                  flop, then one cycle inside the slice
+SRAM input hold                   50 ps plus derate at every SRAM pin, met by
+                                  clocking the SRAMs early rather than by
+                                  thousands of hold buffers
+SLVT                              at most 35% of cells at each level in both
+                                  steppings; A0 uses RVT and LVT only and
+                                  leaves the SLVT room for B0
+B0                                RTL and floorplan are budgeted at 1,017 ps;
+                                  A0 signs off at 1,058 ps and the ECO rounds
+                                  (at most 3% of each level's instances added
+                                  or moved) recover the rest
+================================  ==============================================
+
+Status
+------
+
+The RTL is not frozen yet. Open items are listed in the README and in
+signoff/pending.
