@@ -1,0 +1,1847 @@
+// Reference model of helm_cfg at the context level
+`timescale 1ns/1ps
+package helm_model_pkg;
+
+  localparam int BANKS_MAX = 3;
+
+  localparam int TAG_EMPTY = 0;
+  localparam int TAG_LOADING = 1;
+  localparam int TAG_LOADED = 2;
+  localparam int TAG_PENDING = 3;
+  localparam int TAG_RUNNING = 4;
+  localparam int TAG_FAILED = 5;
+
+  localparam int DONE_EXIT = 0;
+  localparam int DONE_ABORT = 1;
+  localparam int DONE_LOAD_ERROR = 2;
+  localparam int DONE_INVALID = 3;
+
+  localparam int OP_START = 0;
+  localparam int OP_PREFETCH = 1;
+
+  // Allowances where the specification leaves the cycle free
+  localparam int LOAD_SETTLE = 24;
+  localparam int FIFO_BACKLOG = 540;
+  localparam int COMMIT_WINDOW = 170;
+  localparam int FAIL_WINDOW = 8;
+  localparam int ERROR_STOP = 3;
+  localparam int RESET_OUT_MAX = 16;
+  localparam int FIRST_ADDRESS_WAIT = 40;
+  localparam int LOADER_STALL = 400;
+  localparam int HISTORY = 4096;
+
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  function automatic longint later(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Generated memory contents
+
+  function automatic logic [31:0] mix32(logic [31:0] x);
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // Bits 45:15 carry the context address and 14:9 the quadrant and FU, so any
+  // word at the pins names the context it came from.
+  function automatic logic [63:0] fu_word(logic [31:0] seed, logic [30:0] context_address, int quadrant, int fu);
+    logic [31:0] h1;
+    logic [31:0] h2;
+    logic [63:0] word;
+    h1 = mix32(seed ^ mix32({1'b0, context_address} ^ (32'(quadrant * 16 + fu) * 32'h9e3779b9)));
+    h2 = mix32(h1 ^ 32'h85ebca6b);
+    word[63:46] = h1[17:0];
+    word[45:15] = context_address;
+    word[14:13] = 2'(quadrant);
+    word[12:9] = 4'(fu);
+    word[8:0] = h2[8:0];
+    return word;
+  endfunction
+
+  function automatic logic [127:0] memory_beat(logic [31:0] seed, logic [39:0] address);
+    int offset;
+    int quadrant;
+    int fu;
+    offset = int'(address[8:4]);
+    quadrant = offset / 8;
+    fu = (offset % 8) * 2;
+    return {fu_word(seed, address[39:9], quadrant, fu + 1), fu_word(seed, address[39:9], quadrant, fu)};
+  endfunction
+
+  function automatic logic [4095:0] raw_context(logic [31:0] seed, logic [30:0] context_address);
+    logic [4095:0] word;
+    for (int q = 0; q < 4; q++)
+      for (int f = 0; f < 16; f++)
+        word[1024 * q + 64 * f +: 64] = fu_word(seed, context_address, q, f);
+    return word;
+  endfunction
+
+  // Stage gating and rotating base, as every slice applies them
+  function automatic logic [4095:0] shape_context(logic [4095:0] raw, logic [15:0] mask, int rrb);
+    logic [4095:0] word;
+    logic [63:0] fu;
+    word = raw;
+    for (int w = 0; w < 64; w++) begin
+      fu = raw[64 * w +: 64];
+      if (!mask[fu[63:60]])
+        fu[59:55] = 5'b0;
+      fu[54:52] = fu[54:52] + 3'(rrb);
+      fu[51:49] = fu[51:49] + 3'(rrb);
+      fu[48:46] = fu[48:46] + 3'(rrb);
+      word[64 * w +: 64] = fu;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] make_descriptor(logic [30:0] base, int ii, int stages, int exit_stage,
+                                                  bit valid, logic [17:0] reserved);
+    logic [63:0] d;
+    d[30:0] = base;
+    d[31] = reserved[17];
+    d[37:32] = 6'(ii - 1);
+    d[41:38] = 4'(stages - 1);
+    d[45:42] = 4'(exit_stage);
+    d[62:46] = reserved[16:0];
+    d[63] = valid;
+    return d;
+  endfunction
+
+  // Scenario randomness that is the same in every simulator
+  class helm_random;
+    logic [63:0] state;
+
+    function new(logic [63:0] seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0)
+        state = 1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function logic [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      logic [63:0] r;
+      r = next();
+      return int'(r[62:32] % 31'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [31:0] word();
+      logic [63:0] r;
+      r = next();
+      return r[47:16];
+    endfunction
+  endclass
+
+  // Values a register may have held over time; reads are checked against a window
+  class helm_timeline;
+    logic [31:0] value[$];
+    logic [31:0] alt[$];
+    logic [31:0] mask[$];
+    longint from_cycle[$];
+    longint until_cycle[$];
+
+    function void reset_to(logic [31:0] v, logic [31:0] m, longint now);
+      value.delete();
+      alt.delete();
+      mask.delete();
+      from_cycle.delete();
+      until_cycle.delete();
+      push(v, v, m, now);
+    endfunction
+
+    function void push(logic [31:0] v, logic [31:0] a, logic [31:0] m, longint from);
+      value.push_back(v);
+      alt.push_back(a);
+      mask.push_back(m);
+      from_cycle.push_back(from);
+      until_cycle.push_back(NEVER);
+      if (value.size() > 48) begin
+        value.pop_front();
+        alt.pop_front();
+        mask.pop_front();
+        from_cycle.pop_front();
+        until_cycle.pop_front();
+      end
+    endfunction
+
+    // The old value may last until latest and the new one may hold from earliest
+    function void change(logic [31:0] v, logic [31:0] a, logic [31:0] m, longint earliest, longint latest);
+      if (until_cycle.size() > 0)
+        until_cycle[until_cycle.size() - 1] = latest;
+      push(v, a, m, earliest);
+    endfunction
+
+    function logic [31:0] current();
+      return value[value.size() - 1];
+    endfunction
+
+    function bit allows(logic [31:0] observed, longint t0, longint t1);
+      foreach (value[i])
+        if (from_cycle[i] <= t1 && until_cycle[i] >= t0) begin
+          if (((observed ^ value[i]) & mask[i]) === 32'h0)
+            return 1;
+          if (((observed ^ alt[i]) & mask[i]) === 32'h0)
+            return 1;
+        end
+      return 0;
+    endfunction
+
+    function string describe(longint t0, longint t1);
+      string s;
+      s = "";
+      foreach (value[i])
+        if (from_cycle[i] <= t1 && until_cycle[i] >= t0)
+          s = {s, $sformatf(" %08h/%08h", value[i] & mask[i], alt[i] & mask[i])};
+      return s;
+    endfunction
+  endclass
+
+  // Pins as sampled at one clk edge
+  typedef struct {
+    logic          rst_n;
+    logic          cmd_valid;
+    logic          cmd_ready;
+    logic          cmd_op;
+    logic [7:0]    cmd_kernel;
+    logic          array_exit;
+    logic [3:0]    array_status;
+    logic [3:0]    cfg_valid;
+    logic [4095:0] cfg_word;
+    logic          done_valid;
+    logic [1:0]    done_status;
+    logic          array_mode;
+    logic          arvalid;
+    logic          arready;
+    logic [39:0]   araddr;
+    logic [7:0]    arlen;
+    logic [2:0]    arsize;
+    logic [1:0]    arburst;
+    logic [3:0]    arid;
+    logic          rvalid;
+    logic          rready;
+    logic [1:0]    rresp;
+    logic          rlast;
+    logic [3:0]    rid;
+    logic [1023:0] ldst_in;
+    logic [1023:0] ldst_out;
+  } helm_pins_t;
+
+  typedef struct {
+    bit          valid;
+    int          index;
+    logic [15:0] mask;
+    int          rrb;
+    bit          wrap;
+  } helm_issue_t;
+
+  typedef struct {
+    int          kernel;
+    int          bank;
+    int          ii;
+    int          stages;
+    int          exit_stage;
+    logic [30:0] base;
+    longint      accepted;
+    longint      first_display;
+    longint      last_display;
+    int          wraps;
+    bit          exit_taken;
+    int          exit_index;
+    int          exit_wraps;
+    bit          aborted;
+    int          status_value;
+    int          contexts;
+  } helm_run_t;
+
+  typedef struct {
+    int          kernel;
+    int          state;
+    bit          stale;
+    logic [63:0] descriptor;
+    longint      ready_lo;
+    longint      ready_hi;
+  } helm_tag_t;
+
+  localparam int JOB_ACTIVE = 0;
+  localparam int JOB_COMPLETE = 1;
+  localparam int JOB_FAILED = 2;
+  localparam int JOB_ABANDONED = 3;
+
+  typedef struct {
+    int          id;
+    int          kernel;
+    bit          for_start;
+    logic [63:0] descriptor;
+    int          bank;
+    int          state;
+    int          sent;
+    int          finished_bursts;
+    bit          data_complete;
+    bit          bankless_data;
+    longint      created;
+    longint      assigned;
+    longint      last_beat;
+    longint      grace_until;
+    longint      first_address_deadline;
+    longint      last_activity;
+  } helm_job_t;
+
+  typedef struct {
+    int          job;
+    logic [39:0] address;
+    logic [3:0]  id;
+    int          beats;
+  } helm_burst_t;
+
+  typedef struct {
+    longint lo;
+    longint hi;
+    int     status;
+    int     kernel;
+    bit     is_run;
+  } helm_done_t;
+
+  typedef struct {
+    longint due;
+    int     kind;
+    longint t0;
+    longint t1;
+    logic [31:0] observed;
+  } helm_deferred_t;
+
+  localparam int START_NONE = 0;
+  localparam int START_WAIT_LOADER = 1;
+  localparam int START_WAIT_LOAD = 2;
+  localparam int START_WAIT_FIRST = 3;
+
+  localparam int CORE_RUN = 0;
+  localparam int CORE_RESET = 1;
+  localparam int CORE_RELEASING = 2;
+
+  class helm_model;
+    logic [31:0] seed;
+    int          banks;
+    int          errors;
+    int          error_limit;
+    bit          verbose;
+    longint      now;
+    helm_pins_t  pins;
+
+    // Descriptor table and staging register
+    logic [63:0] descriptor[256];
+    bit          descriptor_known[256];
+    logic [63:0] descriptor_alt[256];
+    bit          descriptor_either[256];
+    bit          commit_applied[256];
+    logic [31:0] staging;
+
+    // Core registers
+    helm_tag_t    tags[BANKS_MAX];
+    helm_timeline tag_history[BANKS_MAX];
+    helm_timeline ctrl_history;
+    helm_timeline error_history;
+    helm_timeline kernels_history;
+    helm_timeline loads_history;
+    logic [31:0]  error_value;
+    logic [31:0]  kernels_count;
+    logic [31:0]  loads_count;
+    logic [31:0]  displayed_count;
+    logic [31:0]  displayed_ring[HISTORY];
+    logic [2:0]   status_may0[HISTORY];
+    logic [2:0]   status_may1[HISTORY];
+    helm_deferred_t deferred[$];
+
+    // Loop controller and slices
+    helm_issue_t   issue_ring[8];
+    helm_run_t     run;
+    bit            run_live;
+    longint        last_done_cycle;
+    logic [4095:0] last_word;
+    bit            last_word_known;
+    logic [4095:0] context_cache[logic [30:0]];
+    helm_done_t    done_queue[$];
+
+    // Start in progress
+    int          start_state;
+    int          start_kernel;
+    longint      start_accepted;
+    longint      start_base_lo;
+    longint      start_base_hi;
+    longint      take_lo;
+    longint      take_hi;
+    int          start_job;
+    helm_run_t   armed_run;
+    longint      first_lo;
+    longint      first_hi;
+
+    // Command register
+    bit     command_full;
+    int     command_op;
+    int     command_kernel;
+    longint command_accepted;
+    longint ready_low_cycle;
+    longint ready_deadline;
+    longint last_accept_edge;
+    int     last_accept_op;
+
+    // Loader and AXI
+    helm_job_t   jobs[$];
+    helm_burst_t outstanding[$];
+    int          next_job_id;
+    longint      loader_free_lo;
+    longint      loader_free_hi;
+    logic        previous_arvalid;
+    logic        previous_arready;
+    logic [39:0] previous_araddr;
+    logic [3:0]  previous_arid;
+    longint      arvalid_rise;
+    int          bursts_seen;
+    int          beats_seen;
+    int          beat_errors_seen;
+
+    // Resets
+    int     core_state;
+    longint reset_fall;
+    longint reset_rise;
+    longint reset_out;
+    bit     rready_up;
+    bit     out_late_reported;
+
+    // Load/store pass-through
+    logic [1023:0] ldst_ring[4];
+    longint        ldst_valid_from;
+
+    // Observations for the tests
+    int      done_seen;
+    int      last_done_status;
+    int      last_done_kernel;
+    longint  last_done_seen_cycle;
+    longint  last_first_display;
+    longint  last_start_latency;
+    int      last_exit_index;
+    int      last_exit_wraps;
+    int      runs_started;
+    longint  stat_contexts;
+    longint  stat_span;
+    int      loads_completed;
+    int      loads_failed;
+    int      loads_abandoned;
+
+    function new(logic [31:0] seed_value, int bank_count);
+      seed = seed_value;
+      banks = bank_count;
+      errors = 0;
+      error_limit = 20;
+      verbose = 0;
+      now = -1;
+      staging = 0;
+      foreach (descriptor[d]) begin
+        descriptor[d] = 'x;
+        descriptor_known[d] = 0;
+        descriptor_either[d] = 0;
+      end
+      for (int b = 0; b < BANKS_MAX; b++)
+        tag_history[b] = new();
+      ctrl_history = new();
+      error_history = new();
+      kernels_history = new();
+      loads_history = new();
+      next_job_id = 1;
+      core_state = CORE_RESET;
+      reset_fall = 0;
+      reset_rise = NEVER;
+      reset_out = NEVER;
+      done_seen = 0;
+      runs_started = 0;
+      stat_contexts = 0;
+      stat_span = 0;
+      loads_completed = 0;
+      loads_failed = 0;
+      loads_abandoned = 0;
+      last_word_known = 0;
+      reset_core_state(0);
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR cycle %0d: %s", now, message);
+    endfunction
+
+    function void note(string message);
+      if (verbose)
+        $display("model %0d: %s", now, message);
+    endfunction
+
+    // Core reset
+
+    function void reset_core_state(longint at);
+      for (int b = 0; b < BANKS_MAX; b++) begin
+        tags[b].kernel = 0;
+        tags[b].state = TAG_EMPTY;
+        tags[b].stale = 0;
+        tags[b].descriptor = 0;
+        tags[b].ready_lo = 0;
+        tags[b].ready_hi = 0;
+        tag_history[b].reset_to(0, 32'h03ff_ffff, at);
+      end
+      ctrl_history.reset_to(0, 32'hffff_ffff, at);
+      error_value = 0;
+      error_history.reset_to(0, 32'h000f_ff07, at);
+      kernels_count = 0;
+      kernels_history.reset_to(0, 32'hffff_ffff, at);
+      loads_count = 0;
+      loads_history.reset_to(0, 32'hffff_ffff, at);
+      displayed_count = 0;
+      foreach (displayed_ring[i])
+        displayed_ring[i] = 0;
+      deferred.delete();
+      foreach (issue_ring[i])
+        issue_ring[i].valid = 0;
+      run_live = 0;
+      last_done_cycle = -100;
+      done_queue.delete();
+      start_state = START_NONE;
+      command_full = 0;
+      ready_low_cycle = -1;
+      ready_deadline = NEVER;
+      jobs.delete();
+      outstanding.delete();
+      loader_free_lo = -100;
+      loader_free_hi = -100;
+      previous_arvalid = 0;
+      previous_arready = 0;
+      arvalid_rise = -1;
+      rready_up = 0;
+      out_late_reported = 0;
+    endfunction
+
+    // Helpers on tags
+
+    function int tag_ii(int b);
+      return int'(tags[b].descriptor[37:32]) + 1;
+    endfunction
+
+    function logic [31:0] tag_encoding(int b, bit clamped);
+      logic [31:0] v;
+      logic [63:0] d;
+      int exit_stage;
+      d = tags[b].descriptor;
+      exit_stage = int'(d[45:42]);
+      if (clamped && exit_stage > int'(d[41:38]))
+        exit_stage = int'(d[41:38]);
+      v = 0;
+      v[7:0] = 8'(tags[b].kernel);
+      v[10:8] = 3'(tags[b].state);
+      v[11] = tags[b].stale;
+      v[17:12] = d[37:32];
+      v[21:18] = d[41:38];
+      v[25:22] = 4'(exit_stage);
+      return v;
+    endfunction
+
+    function void tag_changed(int b, longint earliest, longint latest);
+      logic [31:0] m;
+      m = (tags[b].state == TAG_EMPTY) ? 32'h0000_0700 : 32'h03ff_ffff;
+      tag_history[b].change(tag_encoding(b, 0), tag_encoding(b, 1), m, earliest, latest);
+    endfunction
+
+    function void set_tag(int b, int state, longint earliest, longint latest);
+      tags[b].state = state;
+      tag_changed(b, earliest, latest);
+    endfunction
+
+    function int resident_bank(int kernel);
+      for (int b = 0; b < banks; b++)
+        if (tags[b].kernel == kernel && !tags[b].stale &&
+            (tags[b].state == TAG_LOADING || tags[b].state == TAG_LOADED ||
+             tags[b].state == TAG_PENDING || tags[b].state == TAG_RUNNING))
+          return b;
+      return -1;
+    endfunction
+
+    function int failed_bank(int kernel);
+      for (int b = 0; b < banks; b++)
+        if (tags[b].kernel == kernel && !tags[b].stale && tags[b].state == TAG_FAILED)
+          return b;
+      return -1;
+    endfunction
+
+    function int choose_bank(int kernel, bit for_start);
+      for (int b = 0; b < banks; b++)
+        if (tags[b].state == TAG_FAILED && tags[b].kernel == kernel)
+          return b;
+      for (int b = 0; b < banks; b++)
+        if (tags[b].state == TAG_EMPTY || tags[b].state == TAG_FAILED)
+          return b;
+      for (int b = 0; b < banks; b++)
+        if (tags[b].state == TAG_LOADED)
+          return b;
+      if (for_start)
+        for (int b = 0; b < banks; b++)
+          if (tags[b].state == TAG_PENDING)
+            return b;
+      return -1;
+    endfunction
+
+    // Helpers on jobs
+
+    function int job_slot(int id);
+      foreach (jobs[i])
+        if (jobs[i].id == id)
+          return i;
+      return -1;
+    endfunction
+
+    function int active_job();
+      foreach (jobs[i])
+        if (jobs[i].state == JOB_ACTIVE)
+          return i;
+      return -1;
+    endfunction
+
+    function bit dead_outstanding();
+      foreach (outstanding[i])
+        if (job_slot(outstanding[i].job) < 0 || jobs[job_slot(outstanding[i].job)].state != JOB_ACTIVE)
+          return 1;
+      return 0;
+    endfunction
+
+    // A failed or abandoned load may hold the loader until its last beat has drained
+    function bit loader_free();
+      return active_job() < 0 && !dead_outstanding();
+    endfunction
+
+    function logic [39:0] next_burst_address(int j);
+      logic [30:0] context_address;
+      context_address = jobs[j].descriptor[30:0] + 31'(jobs[j].sent / 2);
+      return {context_address, 1'(jobs[j].sent % 2), 8'h00};
+    endfunction
+
+    function int new_job(int kernel, bit for_start, int bank, longint created);
+      helm_job_t j;
+      j.id = next_job_id++;
+      j.kernel = kernel;
+      j.for_start = for_start;
+      j.descriptor = descriptor[kernel];
+      j.bank = bank;
+      j.state = JOB_ACTIVE;
+      j.sent = 0;
+      j.finished_bursts = 0;
+      j.data_complete = 0;
+      j.bankless_data = 0;
+      j.created = created;
+      j.assigned = (bank >= 0) ? created : NEVER;
+      j.last_beat = NEVER;
+      j.grace_until = NEVER;
+      j.first_address_deadline = created + FIRST_ADDRESS_WAIT;
+      j.last_activity = created;
+      jobs.push_back(j);
+      while (jobs.size() > 8 && jobs[0].state != JOB_ACTIVE)
+        void'(jobs.pop_front());
+      if (bank >= 0) begin
+        tags[bank].kernel = kernel;
+        tags[bank].stale = 0;
+        tags[bank].descriptor = descriptor[kernel];
+        set_tag(bank, TAG_LOADING, created - 2, created + 12);
+      end
+      note($sformatf("job %0d kernel %0d %s bank %0d", j.id, kernel, for_start ? "start" : "prefetch", bank));
+      return j.id;
+    endfunction
+
+    function void abandon_job(int j, longint grace);
+      jobs[j].state = JOB_ABANDONED;
+      jobs[j].grace_until = grace;
+      loads_abandoned++;
+      loader_free_lo = now;
+      loader_free_hi = grace;
+      note($sformatf("job %0d abandoned", jobs[j].id));
+    endfunction
+
+    // Errors and counters
+
+    function void set_error_bits(logic [31:0] set_mask, logic [31:0] field_mask, logic [31:0] field_value,
+                                 longint earliest, longint latest);
+      error_value = (error_value & ~field_mask) | field_value | set_mask;
+      error_history.change(error_value, error_value, 32'h000f_ff07, earliest, latest);
+    endfunction
+
+    function void count_kernel(longint earliest, longint latest);
+      kernels_count++;
+      kernels_history.change(kernels_count, kernels_count, 32'hffff_ffff, earliest, latest);
+    endfunction
+
+    function void count_load(longint earliest, longint latest);
+      loads_count++;
+      loads_history.change(loads_count, loads_count, 32'hffff_ffff, earliest, latest);
+      loads_completed++;
+    endfunction
+
+    function void expect_done(longint lo, longint hi, int status, int kernel, bit is_run);
+      helm_done_t d;
+      d.lo = lo;
+      d.hi = hi;
+      d.status = status;
+      d.kernel = kernel;
+      d.is_run = is_run;
+      done_queue.push_back(d);
+    endfunction
+
+    // Loop controller
+
+    function helm_issue_t next_issue(helm_issue_t s, bit exit_accepted, bit status_accepted);
+      helm_issue_t n;
+      logic [16:0] m;
+      logic [15:0] keep;
+      bit wrap;
+      wrap = (s.index == run.ii - 1);
+      n.index = wrap ? 0 : s.index + 1;
+      n.rrb = s.rrb;
+      n.wrap = wrap;
+      keep = 16'((17'h1 << run.stages) - 1);
+      m = {1'b0, s.mask};
+      if (wrap) begin
+        m = (m << 1) & {1'b0, keep};
+        if (!(exit_accepted || run.exit_taken))
+          m[0] = 1'b1;
+        n.rrb = (s.rrb + 1) % 8;
+      end
+      if (exit_accepted) begin
+        if (wrap)
+          m = m & ~((17'h1 << (run.exit_stage + 1)) - 1);
+        else
+          m = m & ~((17'h1 << run.exit_stage) - 1);
+      end
+      if (status_accepted)
+        m = 0;
+      n.mask = m[15:0];
+      n.valid = (m != 0);
+      return n;
+    endfunction
+
+    function helm_issue_t issue_at(longint cycle);
+      return issue_ring[cycle & 7];
+    endfunction
+
+    function logic [4095:0] context_word(logic [30:0] address);
+      if (!context_cache.exists(address))
+        context_cache[address] = raw_context(seed, address);
+      return context_cache[address];
+    endfunction
+
+    function void arm_first(int kernel, int bank, longint lo, longint hi);
+      logic [63:0] d;
+      int exit_stage;
+      d = tags[bank].descriptor;
+      armed_run.kernel = kernel;
+      armed_run.bank = bank;
+      armed_run.ii = int'(d[37:32]) + 1;
+      armed_run.stages = int'(d[41:38]) + 1;
+      exit_stage = int'(d[45:42]);
+      if (exit_stage > armed_run.stages - 1)
+        exit_stage = armed_run.stages - 1;
+      armed_run.exit_stage = exit_stage;
+      armed_run.base = d[30:0];
+      armed_run.accepted = start_accepted;
+      armed_run.wraps = 0;
+      armed_run.exit_taken = 0;
+      armed_run.exit_index = -1;
+      armed_run.exit_wraps = -1;
+      armed_run.aborted = 0;
+      armed_run.status_value = 0;
+      armed_run.contexts = 0;
+      first_lo = lo;
+      first_hi = hi;
+      start_state = START_WAIT_FIRST;
+      note($sformatf("kernel %0d bank %0d first context expected in [%0d, %0d]", kernel, bank, lo, hi));
+    endfunction
+
+    // The first context of a start is at the pins: the four contexts ahead of it
+    // were issued without exit or status, so the issue history is rebuilt here.
+    function void sync_run();
+      helm_issue_t s;
+      run = armed_run;
+      run.first_display = now;
+      s.valid = 1;
+      s.index = 0;
+      s.mask = 16'h1;
+      s.rrb = 0;
+      s.wrap = 0;
+      for (int k = 0; k <= 4; k++) begin
+        issue_ring[(now - 4 + k) & 7] = s;
+        if (k < 4) begin
+          s = next_issue(s, 0, 0);
+          if (s.wrap)
+            run.wraps++;
+        end
+      end
+      run_live = 1;
+      start_state = START_NONE;
+      last_first_display = now;
+      last_start_latency = now - run.accepted;
+      runs_started++;
+      note($sformatf("kernel %0d first context, latency %0d", run.kernel, last_start_latency));
+    endfunction
+
+    function void kernel_end();
+      longint done_cycle;
+      int b;
+      done_cycle = now + 5;
+      run_live = 0;
+      b = run.bank;
+      expect_done(done_cycle, done_cycle, run.aborted ? DONE_ABORT : DONE_EXIT, run.kernel, 1);
+      count_kernel(now + 1, done_cycle + 3);
+      if (tags[b].stale) begin
+        tags[b].stale = 0;
+        set_tag(b, TAG_EMPTY, now + 1, done_cycle + 3);
+      end else begin
+        set_tag(b, TAG_LOADED, now + 1, done_cycle + 3);
+      end
+      tags[b].ready_lo = now + 1;
+      tags[b].ready_hi = now + 1;
+      note($sformatf("kernel %0d ends, done at %0d", run.kernel, done_cycle));
+      assign_bankless(now + 1, done_cycle + 3);
+    endfunction
+
+    // Loader completion paths
+
+    function void finish_load(int j, longint lo, longint hi);
+      int b;
+      b = jobs[j].bank;
+      jobs[j].state = JOB_COMPLETE;
+      loader_free_lo = lo;
+      loader_free_hi = hi;
+      count_load(lo, hi + 2);
+      if (start_state == START_WAIT_LOAD && start_job == jobs[j].id) begin
+        if (!jobs[j].for_start)
+          set_tag(b, TAG_PENDING, lo, hi);
+        set_tag(b, TAG_RUNNING, lo, hi + 8);
+        arm_first(jobs[j].kernel, b, later(start_base_lo, lo + 6), later(start_base_hi, hi + 10));
+      end else begin
+        set_tag(b, TAG_PENDING, lo, hi);
+        tags[b].ready_lo = lo;
+        tags[b].ready_hi = hi;
+      end
+      note($sformatf("job %0d complete, tag %0d ready in [%0d, %0d]", jobs[j].id, b, lo, hi));
+    endfunction
+
+    function void data_complete(int j);
+      jobs[j].data_complete = 1;
+      jobs[j].last_beat = now;
+      if (jobs[j].bank >= 0) begin
+        if (jobs[j].bankless_data)
+          finish_load(j, now + 1, later(now, jobs[j].assigned) + FIFO_BACKLOG + LOAD_SETTLE);
+        else
+          finish_load(j, now + 1, now + LOAD_SETTLE);
+      end
+    endfunction
+
+    function void job_fail(int j);
+      int b;
+      jobs[j].state = JOB_FAILED;
+      jobs[j].grace_until = now + ERROR_STOP;
+      loads_failed++;
+      loader_free_lo = now;
+      loader_free_hi = now + FAIL_WINDOW;
+      b = jobs[j].bank;
+      if (b >= 0) begin
+        tags[b].kernel = jobs[j].kernel;
+        tags[b].stale = 0;
+        set_tag(b, TAG_FAILED, now, now + FAIL_WINDOW);
+      end
+      if (b >= 0) begin
+        set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, now, now + FAIL_WINDOW);
+      end else begin
+        // A prefetch without a bank has no tag to fail; whether ERROR records it is left open
+        logic [31:0] previous;
+        previous = error_value;
+        error_value = (error_value & ~32'h0000_ff00) | 32'h1 | {16'h0, 8'(jobs[j].kernel), 8'h0};
+        error_history.change(error_value, previous, 32'h000f_ff07, now, now + FAIL_WINDOW);
+      end
+      if ((start_state == START_WAIT_LOAD && start_job == jobs[j].id)) begin
+        expect_done(now, now + FAIL_WINDOW, DONE_LOAD_ERROR, jobs[j].kernel, 0);
+        count_kernel(now, now + FAIL_WINDOW + 3);
+        start_state = START_NONE;
+      end
+      note($sformatf("job %0d failed", jobs[j].id));
+    endfunction
+
+    // A bank has freed: a prefetch without a bank takes it in prefetch order
+    function void assign_bankless(longint earliest, longint latest);
+      int j;
+      int b;
+      j = active_job();
+      if (j < 0 || jobs[j].bank >= 0)
+        return;
+      b = choose_bank(jobs[j].kernel, 0);
+      if (b < 0)
+        return;
+      give_bank(j, b, earliest, latest);
+    endfunction
+
+    function void give_bank(int j, int b, longint earliest, longint latest);
+      jobs[j].bank = b;
+      jobs[j].assigned = now;
+      if (jobs[j].sent > 0)
+        jobs[j].bankless_data = 1;
+      tags[b].kernel = jobs[j].kernel;
+      tags[b].stale = 0;
+      tags[b].descriptor = jobs[j].descriptor;
+      set_tag(b, TAG_LOADING, earliest, latest);
+      note($sformatf("job %0d gets bank %0d", jobs[j].id, b));
+      if (jobs[j].data_complete)
+        finish_load(j, now + 1, now + FIFO_BACKLOG + LOAD_SETTLE);
+    endfunction
+
+    // Command handling
+
+    function bit start_blocked_certainly();
+      if (run_live || start_state != START_NONE)
+        return 1;
+      if (done_queue.size() > 0 && now < done_queue[0].lo - 6)
+        return 1;
+      return 0;
+    endfunction
+
+    function bit prefetch_blocked_certainly();
+      int j;
+      if (resident_bank(command_kernel) >= 0)
+        return 0;
+      j = active_job();
+      if (j < 0)
+        return 0;
+      return jobs[j].bank < 0 || !jobs[j].data_complete;
+    endfunction
+
+    function bit can_take_start();
+      if (run_live || start_state != START_NONE)
+        return 0;
+      if (done_queue.size() == 0)
+        return 1;
+      return done_queue.size() == 1 && done_queue[0].is_run && now >= done_queue[0].lo - 4;
+    endfunction
+
+    function void take_start(bit forced);
+      int k;
+      int b;
+      int j;
+      longint n;
+      longint d;
+      k = command_kernel;
+      n = command_accepted;
+      command_full = 0;
+      start_kernel = k;
+      start_accepted = n;
+      d = (done_queue.size() > 0) ? done_queue[0].lo : last_done_cycle;
+      if (d < n && done_queue.size() == 0 && !forced) begin
+        start_base_lo = n + 6;
+        start_base_hi = n + 6;
+        take_lo = n + 1;
+        take_hi = n + 1;
+      end else begin
+        start_base_lo = later(n + 6, d + 1);
+        start_base_hi = later(n + 6, d + 7);
+        take_lo = later(n + 1, d - 5);
+        take_hi = later(n + 1, d + 2);
+      end
+      ready_deadline = take_hi + 3;
+      b = resident_bank(k);
+      if (b >= 0 && (tags[b].state == TAG_LOADED || tags[b].state == TAG_PENDING)) begin
+        longint lo;
+        longint hi;
+        lo = start_base_lo;
+        hi = start_base_hi;
+        if (tags[b].ready_hi > n) begin
+          lo = later(lo, tags[b].ready_lo + 6);
+          hi = later(hi, tags[b].ready_hi + 10);
+        end
+        set_tag(b, TAG_RUNNING, take_lo, take_hi + 2);
+        arm_first(k, b, lo, hi);
+        return;
+      end
+      if (b >= 0 && tags[b].state == TAG_LOADING) begin
+        j = active_job();
+        if (j < 0 || jobs[j].bank != b) begin
+          fail($sformatf("model: kernel %0d loading with no job", k));
+          return;
+        end
+        start_state = START_WAIT_LOAD;
+        start_job = jobs[j].id;
+        return;
+      end
+      if (failed_bank(k) >= 0) begin
+        logic [31:0] with_load_error;
+        expect_done(take_lo, take_hi + FAIL_WINDOW, DONE_LOAD_ERROR, k, 0);
+        count_kernel(take_lo, take_hi + FAIL_WINDOW + 3);
+        with_load_error = (error_value & ~32'h0000_ff00) | 32'h1 | {16'h0, 8'(k), 8'h0};
+        error_history.change(error_value, with_load_error, 32'h000f_ff07, take_lo, take_hi + FAIL_WINDOW);
+        return;
+      end
+      j = active_job();
+      if (j >= 0) begin
+        if (jobs[j].bank < 0 && jobs[j].kernel == k) begin
+          b = choose_bank(k, 1);
+          if (b < 0) begin
+            fail("model: no bank for a start");
+            return;
+          end
+          start_state = START_WAIT_LOAD;
+          start_job = jobs[j].id;
+          give_bank(j, b, take_lo, take_hi + 8);
+          return;
+        end
+        if (jobs[j].bank < 0)
+          abandon_job(j, take_hi + 2);
+        else begin
+          start_state = START_WAIT_LOADER;
+          return;
+        end
+      end
+      // The descriptor is read once the loader is free, a drain included
+      if (loader_free())
+        create_start_job();
+      else
+        start_state = START_WAIT_LOADER;
+    endfunction
+
+    function void create_start_job();
+      int k;
+      int b;
+      k = start_kernel;
+      if (!descriptor_known[k])
+        fail($sformatf("testbench: start of kernel %0d whose descriptor was never written", k));
+      if (descriptor[k][63] !== 1'b1) begin
+        expect_done(take_lo, take_hi + FAIL_WINDOW, DONE_INVALID, k, 0);
+        count_kernel(take_lo, take_hi + FAIL_WINDOW + 3);
+        set_error_bits(32'h4, 0, 0, take_lo, take_hi + FAIL_WINDOW);
+        start_state = START_NONE;
+        return;
+      end
+      b = choose_bank(k, 1);
+      if (b < 0) begin
+        fail("model: no bank for a start load");
+        start_state = START_NONE;
+        return;
+      end
+      start_job = new_job(k, 1, b, take_lo);
+      start_state = START_WAIT_LOAD;
+    endfunction
+
+    function void take_prefetch(bit waited);
+      int k;
+      int b;
+      longint n;
+      longint lo;
+      longint hi;
+      k = command_kernel;
+      n = command_accepted;
+      command_full = 0;
+      if (waited) begin
+        lo = later(n + 1, loader_free_lo - 2);
+        hi = later(n + 2, loader_free_hi + 2);
+      end else begin
+        lo = n + 1;
+        hi = n + 2;
+      end
+      ready_deadline = hi + 3;
+      b = resident_bank(k);
+      if (b >= 0) begin
+        if (tags[b].state == TAG_LOADED)
+          set_tag(b, TAG_PENDING, lo, hi + 2);
+        return;
+      end
+      if (!descriptor_known[k])
+        fail($sformatf("testbench: prefetch of kernel %0d whose descriptor was never written", k));
+      if (descriptor[k][63] !== 1'b1) begin
+        // Whether a prefetch of an invalid descriptor sets ERROR[2] is left open
+        error_history.change(error_value, error_value | 32'h4, 32'h000f_ff07, lo, hi + FAIL_WINDOW);
+        return;
+      end
+      b = choose_bank(k, 0);
+      void'(new_job(k, 0, b, lo));
+    endfunction
+
+    function void service();
+      int j;
+      if (start_state == START_WAIT_LOADER && loader_free()) begin
+        take_lo = later(take_lo, loader_free_lo - 2);
+        take_hi = later(take_hi, loader_free_hi + 2);
+        create_start_job();
+      end
+      if (!command_full)
+        return;
+      if (command_op == OP_START) begin
+        if (can_take_start())
+          take_start(0);
+      end else begin
+        if (resident_bank(command_kernel) >= 0) begin
+          take_prefetch(0);
+        end else begin
+          if (loader_free())
+            take_prefetch(command_accepted < loader_free_hi);
+        end
+      end
+    endfunction
+
+    // Per-cycle checks
+
+    function void check_reset_outputs();
+      if (pins.cfg_valid !== 4'h0)
+        fail($sformatf("cfg_valid %b in reset", pins.cfg_valid));
+      if (pins.array_mode !== 1'b0)
+        fail("vliw_array_mode high in reset");
+      if (pins.done_valid !== 1'b0)
+        fail("vliw_done_valid high in reset");
+      if (pins.arvalid !== 1'b0)
+        fail("axi_arvalid high in reset");
+      for (int w = 0; w < 64; w++)
+        if (pins.cfg_word[64 * w + 55 +: 5] !== 5'b0) begin
+          fail($sformatf("FU word %0d enables %b in reset", w, pins.cfg_word[64 * w + 55 +: 5]));
+          break;
+        end
+    endfunction
+
+    function void check_ar();
+      if (pins.arvalid !== 1'b0 && pins.arvalid !== 1'b1)
+        fail("axi_arvalid unknown");
+      if (previous_arvalid === 1'b1 && previous_arready !== 1'b1) begin
+        if (pins.arvalid !== 1'b1)
+          fail("axi_arvalid fell before axi_arready");
+        else if (pins.araddr !== previous_araddr || pins.arid !== previous_arid)
+          fail("AR payload changed while waiting for axi_arready");
+      end else if (pins.arvalid === 1'b1) begin
+        arvalid_rise = now;
+      end
+      previous_arvalid = pins.arvalid;
+      previous_arready = pins.arready;
+      previous_araddr = pins.araddr;
+      previous_arid = pins.arid;
+      if (pins.arvalid === 1'b1 && pins.arready === 1'b1)
+        handle_address();
+    endfunction
+
+    function void handle_address();
+      int matched;
+      int cj;
+      helm_burst_t b;
+      bursts_seen++;
+      if (pins.arlen !== 8'd15 || pins.arsize !== 3'd4 || pins.arburst !== 2'd1)
+        fail($sformatf("AR len %0d size %0d burst %0d", pins.arlen, pins.arsize, pins.arburst));
+      matched = -1;
+      cj = active_job();
+      // Which ID a load uses when CTRL changes under it is left open: any value since it began is taken
+      if (!ctrl_history.allows({28'h0, pins.arid}, (cj >= 0) ? jobs[cj].created - 4 : now, now) || ^pins.arid === 1'bx)
+        fail($sformatf("AR id %h, CTRL.axi_id is %h", pins.arid, ctrl_history.current() & 32'hf));
+      if (cj >= 0 && jobs[cj].sent < 2 * (int'(jobs[cj].descriptor[37:32]) + 1) &&
+          next_burst_address(cj) === pins.araddr)
+        matched = cj;
+      if (matched < 0)
+        foreach (jobs[i])
+          if (matched < 0 && jobs[i].state != JOB_ACTIVE && jobs[i].state != JOB_COMPLETE &&
+              arvalid_rise <= jobs[i].grace_until &&
+              jobs[i].sent < 2 * (int'(jobs[i].descriptor[37:32]) + 1) &&
+              next_burst_address(i) === pins.araddr)
+            matched = i;
+      if (matched < 0) begin
+        if (cj >= 0)
+          fail($sformatf("AR address %h, expected %h (kernel %0d burst %0d)", pins.araddr,
+                         next_burst_address(cj), jobs[cj].kernel, jobs[cj].sent));
+        else
+          fail($sformatf("AR address %h with no load due", pins.araddr));
+        return;
+      end
+      if (jobs[matched].sent == 0)
+        foreach (outstanding[i])
+          if (outstanding[i].job != jobs[matched].id) begin
+            fail($sformatf("load of kernel %0d sends its first address before the previous load has drained",
+                           jobs[matched].kernel));
+            break;
+          end
+      jobs[matched].sent++;
+      jobs[matched].last_activity = now;
+      b.job = jobs[matched].id;
+      b.address = pins.araddr;
+      b.id = pins.arid;
+      b.beats = 0;
+      outstanding.push_back(b);
+      if (outstanding.size() > 4)
+        fail($sformatf("%0d bursts outstanding", outstanding.size()));
+      if (jobs[matched].bank < 0 && jobs[matched].state == JOB_ACTIVE && jobs[matched].sent > 32)
+        fail($sformatf("load without a bank sends burst %0d, beyond the fill FIFO", jobs[matched].sent));
+    endfunction
+
+    function void check_r();
+      helm_burst_t b;
+      bit bad;
+      int j;
+      if (pins.rready !== 1'b1)
+        fail("axi_rready low out of reset");
+      if (!(pins.rvalid === 1'b1 && pins.rready === 1'b1))
+        return;
+      beats_seen++;
+      if (outstanding.size() == 0) begin
+        fail("R beat with no burst outstanding");
+        return;
+      end
+      b = outstanding[0];
+      bad = (pins.rresp !== 2'b00) || (pins.rid !== b.id) || (pins.rlast !== (b.beats == 15));
+      if (bad)
+        beat_errors_seen++;
+      outstanding[0].beats++;
+      if (outstanding[0].beats == 16) begin
+        void'(outstanding.pop_front());
+        if (active_job() < 0 && !dead_outstanding() && (job_slot(b.job) < 0 || jobs[job_slot(b.job)].state != JOB_COMPLETE)) begin
+          loader_free_lo = later(loader_free_lo, now);
+          loader_free_hi = later(loader_free_hi, now + LOAD_SETTLE);
+        end
+      end
+      j = job_slot(b.job);
+      if (j < 0 || jobs[j].state != JOB_ACTIVE)
+        return;
+      jobs[j].last_activity = now;
+      if (bad) begin
+        job_fail(j);
+        return;
+      end
+      if (b.beats == 15) begin
+        jobs[j].finished_bursts++;
+        if (jobs[j].finished_bursts == 2 * (int'(jobs[j].descriptor[37:32]) + 1))
+          data_complete(j);
+      end
+    endfunction
+
+    function void check_quadrants(logic [4095:0] word);
+      logic [30:0] address;
+      logic [63:0] fu;
+      address = word[45:15];
+      for (int q = 0; q < 4; q++)
+        for (int f = 0; f < 16; f++) begin
+          fu = word[1024 * q + 64 * f +: 64];
+          if (fu[45:15] !== address || fu[14:13] !== 2'(q) || fu[12:9] !== 4'(f)) begin
+            fail($sformatf("quadrant %0d FU %0d carries context %h q%0d f%0d, FU 0 of quadrant 0 carries %h",
+                           q, f, fu[45:15], fu[14:13], fu[12:9], address));
+            return;
+          end
+        end
+    endfunction
+
+    function void check_display();
+      helm_issue_t shown;
+      logic [4095:0] expected;
+      shown = issue_at(now - 4);
+      if (!shown.valid && start_state == START_WAIT_FIRST && pins.cfg_valid[0] === 1'b1 &&
+          now >= first_lo && now <= first_hi) begin
+        sync_run();
+        shown = issue_at(now - 4);
+      end
+      if (start_state == START_WAIT_FIRST && now > first_hi) begin
+        fail($sformatf("first context of kernel %0d not at cfg_word in [%0d, %0d]", armed_run.kernel,
+                       first_lo, first_hi));
+        start_state = START_NONE;
+        set_tag(armed_run.bank, TAG_LOADED, now, now);
+      end
+      if (pins.cfg_valid !== {4{shown.valid}})
+        fail($sformatf("cfg_valid %b, expected %b", pins.cfg_valid, {4{shown.valid}}));
+      if (pins.array_mode !== shown.valid)
+        fail($sformatf("vliw_array_mode %b, expected %b", pins.array_mode, shown.valid));
+      if (shown.valid) begin
+        expected = shape_context(context_word(run.base + 31'(shown.index)), shown.mask, shown.rrb);
+        if (pins.cfg_word !== expected)
+          report_word(expected, shown);
+        check_quadrants(pins.cfg_word);
+        last_word = expected;
+        last_word_known = 1;
+        run.contexts++;
+        run.last_display = now;
+        displayed_count++;
+      end else if (last_word_known) begin
+        if (pins.cfg_word !== last_word)
+          report_word(last_word, shown);
+      end else begin
+        for (int w = 0; w < 64; w++)
+          if (pins.cfg_word[64 * w + 55 +: 5] !== 5'b0) begin
+            fail($sformatf("FU word %0d enables %b before the first context", w, pins.cfg_word[64 * w + 55 +: 5]));
+            break;
+          end
+      end
+    endfunction
+
+    function void report_word(logic [4095:0] expected, helm_issue_t shown);
+      for (int w = 0; w < 64; w++)
+        if (pins.cfg_word[64 * w +: 64] !== expected[64 * w +: 64]) begin
+          fail($sformatf("cfg_word quadrant %0d FU %0d is %h, expected %h (kernel %0d index %0d mask %h base %0d, valid %b)",
+                         w / 16, w % 16, pins.cfg_word[64 * w +: 64], expected[64 * w +: 64], run.kernel,
+                         shown.index, shown.mask, shown.rrb, shown.valid));
+          return;
+        end
+    endfunction
+
+    function void check_done();
+      if (pins.done_valid !== 1'b0 && pins.done_valid !== 1'b1) begin
+        fail("vliw_done_valid unknown");
+        return;
+      end
+      if (pins.done_valid === 1'b1) begin
+        if (done_queue.size() == 0 || now < done_queue[0].lo) begin
+          fail($sformatf("vliw_done_valid with status %0d not expected", pins.done_status));
+          return;
+        end
+        if (pins.done_status !== 2'(done_queue[0].status))
+          fail($sformatf("done status %0d for kernel %0d, expected %0d", pins.done_status,
+                         done_queue[0].kernel, done_queue[0].status));
+        if (pins.array_mode !== 1'b0)
+          fail("vliw_done_valid while vliw_array_mode is high");
+        done_seen++;
+        last_done_status = done_queue[0].status;
+        last_done_kernel = done_queue[0].kernel;
+        last_done_seen_cycle = now;
+        last_done_cycle = now;
+        if (done_queue[0].is_run) begin
+          stat_contexts += run.contexts;
+          stat_span += run.last_display - run.first_display + 1;
+          if (run.last_display != now - 1)
+            fail("done pulse not in the first cycle after the last context");
+        end
+        void'(done_queue.pop_front());
+      end else if (done_queue.size() > 0 && now >= done_queue[0].hi) begin
+        fail($sformatf("no done pulse for kernel %0d (status %0d) by cycle %0d", done_queue[0].kernel,
+                       done_queue[0].status, done_queue[0].hi));
+        last_done_cycle = now;
+        void'(done_queue.pop_front());
+      end
+    endfunction
+
+    function void check_command();
+      if (pins.cmd_ready !== 1'b0 && pins.cmd_ready !== 1'b1) begin
+        fail("vliw_cmd_ready unknown");
+        return;
+      end
+      if (now == ready_low_cycle && pins.cmd_ready !== 1'b0)
+        fail("vliw_cmd_ready high in the cycle after an acceptance");
+      if (command_full) begin
+        if (command_op == OP_START ? start_blocked_certainly() : prefetch_blocked_certainly())
+          if (pins.cmd_ready === 1'b1)
+            fail($sformatf("vliw_cmd_ready high while the %s of kernel %0d must wait",
+                           command_op == OP_START ? "start" : "prefetch", command_kernel));
+      end else if (now > ready_deadline && pins.cmd_ready !== 1'b1) begin
+        fail("vliw_cmd_ready still low after the command was taken");
+        ready_deadline = NEVER;
+      end
+      if (pins.cmd_valid === 1'b1 && pins.cmd_ready === 1'b1) begin
+        if (command_full) begin
+          if (command_op == OP_START) begin
+            if (!start_blocked_certainly())
+              take_start(1);
+          end else if (!prefetch_blocked_certainly()) begin
+            take_prefetch(1);
+          end
+        end
+        command_full = 1;
+        command_op = int'(pins.cmd_op);
+        command_kernel = int'(pins.cmd_kernel);
+        command_accepted = now + 1;
+        last_accept_edge = now + 1;
+        last_accept_op = command_op;
+        ready_low_cycle = now + 1;
+        ready_deadline = NEVER;
+        note($sformatf("%s of kernel %0d accepted", command_op == OP_START ? "start" : "prefetch", command_kernel));
+      end
+    endfunction
+
+    function void advance_issue();
+      helm_issue_t current;
+      helm_issue_t upcoming;
+      bit shown;
+      bit exit_accepted;
+      bit status_accepted;
+      current = issue_at(now);
+      upcoming.valid = 0;
+      upcoming.index = 0;
+      upcoming.mask = 0;
+      upcoming.rrb = 0;
+      upcoming.wrap = 0;
+      if (run_live && current.valid) begin
+        shown = issue_at(now - 4).valid;
+        exit_accepted = 0;
+        status_accepted = 0;
+        if (shown) begin
+          if (^pins.array_status === 1'bx || pins.array_exit === 1'bx)
+            fail("array_exit or array_status unknown while a context is at the array");
+          status_accepted = (pins.array_status !== 4'h0);
+          exit_accepted = (pins.array_exit === 1'b1) && !run.exit_taken && !status_accepted;
+        end
+        upcoming = next_issue(current, exit_accepted, status_accepted);
+        if (exit_accepted) begin
+          run.exit_taken = 1;
+          run.exit_index = current.index;
+          run.exit_wraps = run.wraps;
+          last_exit_index = current.index;
+          last_exit_wraps = run.wraps;
+        end
+        if (status_accepted) begin
+          run.aborted = 1;
+          run.status_value = int'(pins.array_status);
+          set_error_bits(32'h2, 32'h000f_0000, {12'h0, pins.array_status, 16'h0}, now + 1, now + 6);
+        end
+        if (upcoming.wrap)
+          run.wraps++;
+        if (!upcoming.valid)
+          kernel_end();
+      end
+      issue_ring[(now + 1) & 7] = upcoming;
+    endfunction
+
+    function void check_jobs();
+      int j;
+      bit dead_outstanding;
+      j = active_job();
+      if (j < 0)
+        return;
+      dead_outstanding = 0;
+      foreach (outstanding[i])
+        if (outstanding[i].job != jobs[j].id)
+          dead_outstanding = 1;
+      if (jobs[j].sent == 0) begin
+        if (dead_outstanding)
+          jobs[j].first_address_deadline = later(jobs[j].first_address_deadline, now + FIRST_ADDRESS_WAIT);
+        if (now > jobs[j].first_address_deadline && now > loader_free_hi + FIRST_ADDRESS_WAIT) begin
+          fail($sformatf("load of kernel %0d sends no address", jobs[j].kernel));
+          jobs[j].first_address_deadline = NEVER;
+        end
+      end else if (!jobs[j].data_complete && !(jobs[j].bank < 0 && jobs[j].sent >= 32 && outstanding.size() == 0)) begin
+        if (now > jobs[j].last_activity + LOADER_STALL &&
+            (jobs[j].assigned == NEVER || now > jobs[j].assigned + LOADER_STALL)) begin
+          fail($sformatf("load of kernel %0d makes no progress", jobs[j].kernel));
+          jobs[j].last_activity = NEVER / 2;
+        end
+      end
+    endfunction
+
+    function void record();
+      int slot;
+      logic [2:0] may0;
+      logic [2:0] may1;
+      int j;
+      slot = int'(now % HISTORY);
+      displayed_ring[slot] = displayed_count;
+      may0 = 3'b111;
+      may1 = 3'b111;
+      if (run_live && issue_at(now).valid && now > run.first_display - 2)
+        may0[0] = 0;
+      if (!run_live && start_state == START_NONE && done_queue.size() == 0 &&
+          !(command_full && command_op == OP_START) && now > last_done_cycle + 3)
+        may1[0] = 0;
+      j = active_job();
+      if (j >= 0 && jobs[j].sent > 0 && !jobs[j].data_complete && now > jobs[j].created + 3)
+        may0[1] = 0;
+      if (j < 0 && outstanding.size() == 0 && now > loader_free_hi + 6 && start_state != START_WAIT_LOADER &&
+          !(command_full && command_op == OP_PREFETCH))
+        may1[1] = 0;
+      if (pins.cmd_ready === 1'b1)
+        may1[2] = 0;
+      else
+        may0[2] = 0;
+      status_may0[slot] = may0;
+      status_may1[slot] = may1;
+    endfunction
+
+    function void check_ldst();
+      ldst_ring[now & 3] = pins.ldst_in;
+      if (now >= ldst_valid_from && pins.ldst_out !== ldst_ring[(now - 2) & 3])
+        fail("ldst_out is not ldst_in of two cycles before");
+    endfunction
+
+    // One clk edge: pins hold the values of the cycle just ended
+    function void step(helm_pins_t p);
+      now++;
+      pins = p;
+
+      // reset tracking
+      if (p.rst_n !== 1'b1) begin
+        if (core_state != CORE_RESET) begin
+          reset_fall = now;
+          reset_out = NEVER;
+          reset_core_state(now);
+          note("core reset");
+        end
+        core_state = CORE_RESET;
+        ldst_valid_from = NEVER;
+        if (now >= reset_fall + 2) begin
+          check_reset_outputs();
+          if (p.cmd_ready !== 1'b0)
+            fail("vliw_cmd_ready high in reset");
+          if (p.rready !== 1'b0)
+            fail("axi_rready high in reset");
+        end
+        if (p.cmd_valid === 1'b1 && p.cmd_ready === 1'b1)
+          fail("command accepted in reset");
+        return;
+      end
+      if (core_state == CORE_RESET) begin
+        core_state = CORE_RELEASING;
+        reset_rise = now;
+      end
+      if (core_state == CORE_RELEASING) begin
+        if (p.cmd_valid === 1'b1 && p.cmd_ready === 1'b1 && now < reset_rise + 4)
+          fail("command accepted before the core is out of reset");
+        if (now < reset_rise + 4) begin
+          check_reset_outputs();
+          if (p.cmd_ready !== 1'b0)
+            fail("vliw_cmd_ready high before the core is out of reset");
+          if (p.rready !== 1'b0)
+            fail("axi_rready high before the core is out of reset");
+          return;
+        end
+        if (p.rready === 1'b1)
+          rready_up = 1;
+        if (p.cmd_ready !== 1'b1) begin
+          check_reset_outputs();
+          if (now > reset_rise + RESET_OUT_MAX && !out_late_reported) begin
+            fail("vliw_cmd_ready not high 16 cycles after rst_n rose");
+            out_late_reported = 1;
+          end
+          return;
+        end
+        core_state = CORE_RUN;
+        reset_out = now;
+        ldst_valid_from = now + 3;
+        reset_core_state(now);
+        last_word_known = 0;
+        note("core out of reset");
+      end
+
+      check_ar();
+      check_r();
+      check_display();
+      check_done();
+      check_command();
+      advance_issue();
+      service();
+      check_jobs();
+      record();
+      run_deferred();
+      check_ldst();
+    endfunction
+
+    // State the tests read
+
+    function helm_issue_t current_issue();
+      return issue_at(now + 1);
+    endfunction
+
+    function bit exit_acceptable_now();
+      return run_live && issue_at(now + 1).valid && issue_at(now - 3).valid && !run.exit_taken;
+    endfunction
+
+    // Noise on array_exit and array_status must stay out of any cycle that could hold a first context
+    function bit quiet_array_now();
+      return !(start_state == START_WAIT_FIRST && now + 1 >= first_lo && now + 1 <= first_hi);
+    endfunction
+
+    function bit status_acceptable_now();
+      return run_live && issue_at(now + 1).valid && issue_at(now - 3).valid;
+    endfunction
+
+    function bit core_out();
+      return core_state == CORE_RUN;
+    endfunction
+
+    function bit quiet();
+      return core_state == CORE_RUN && !run_live && start_state == START_NONE && done_queue.size() == 0 &&
+             !command_full && active_job() < 0 && outstanding.size() == 0 && now > loader_free_hi + 4;
+    endfunction
+
+    function bit kernel_busy();
+      return run_live || start_state != START_NONE || done_queue.size() > 0 ||
+             (command_full && command_op == OP_START);
+    endfunction
+
+    function int tag_state(int b);
+      return tags[b].state;
+    endfunction
+
+    function int tag_kernel(int b);
+      return tags[b].kernel;
+    endfunction
+
+    function int active_kernel();
+      int j;
+      j = active_job();
+      return (j < 0) ? -1 : jobs[j].kernel;
+    endfunction
+
+    function int job_bursts(int kernel);
+      for (int i = jobs.size() - 1; i >= 0; i--)
+        if (jobs[i].kernel == kernel)
+          return jobs[i].sent;
+      return -1;
+    endfunction
+
+    function int job_bank(int kernel);
+      for (int i = jobs.size() - 1; i >= 0; i--)
+        if (jobs[i].kernel == kernel)
+          return jobs[i].bank;
+      return -2;
+    endfunction
+
+    function longint job_last_beat(int kernel);
+      for (int i = jobs.size() - 1; i >= 0; i--)
+        if (jobs[i].kernel == kernel)
+          return jobs[i].last_beat;
+      return NEVER;
+    endfunction
+
+    // APB side
+
+    function void apb_reset();
+      staging = 0;
+    endfunction
+
+    function bit reset_overlaps(longint t0, longint t1);
+      if (core_state != CORE_RUN)
+        return 1;
+      return t0 <= reset_out && t1 >= reset_fall;
+    endfunction
+
+    function bit reset_covers(longint t0, longint t1);
+      if (core_state == CORE_RESET)
+        return t0 >= reset_fall + 2;
+      return t0 >= reset_fall + 2 && t1 < reset_rise + 2;
+    endfunction
+
+    // A DESC_HI write begins: it lands somewhere before its completion
+    function void commit_begin(int d, logic [31:0] high, longint t0);
+      logic [63:0] value;
+      value = {high, staging};
+      commit_applied[d] = 0;
+      if (core_state != CORE_RUN)
+        return;
+      commit_applied[d] = 1;
+      descriptor_alt[d] = descriptor[d];
+      descriptor[d] = value;
+      descriptor_known[d] = 1;
+      for (int b = 0; b < banks; b++)
+        if (tags[b].kernel == d && tags[b].state != TAG_EMPTY) begin
+          if (tags[b].state == TAG_RUNNING) begin
+            tags[b].stale = 1;
+            tag_changed(b, t0, t0 + COMMIT_WINDOW);
+          end else begin
+            if (tags[b].state == TAG_LOADING) begin
+              int j;
+              j = active_job();
+              if (j >= 0 && jobs[j].bank == b) begin
+                abandon_job(j, t0 + COMMIT_WINDOW);
+                if (start_state == START_WAIT_LOAD && start_job == jobs[j].id) begin
+                  start_state = START_WAIT_LOADER;
+                  take_lo = t0;
+                  take_hi = t0 + COMMIT_WINDOW;
+                end
+              end
+            end
+            set_tag(b, TAG_EMPTY, t0, t0 + COMMIT_WINDOW);
+          end
+        end
+      begin
+        int j;
+        j = active_job();
+        if (j >= 0 && jobs[j].bank < 0 && jobs[j].kernel == d)
+          abandon_job(j, t0 + COMMIT_WINDOW);
+      end
+      assign_bankless(t0, t0 + COMMIT_WINDOW);
+    endfunction
+
+    function void commit_end(int d, logic [31:0] high, logic error, longint t0, longint t1, bit aborted);
+      if (reset_covers(t0, t1)) begin
+        if (error !== 1'b1)
+          fail($sformatf("DESC_HI write of descriptor %0d in core reset completed without PSLVERR", d));
+        return;
+      end
+      if (aborted || reset_overlaps(t0, t1)) begin
+        descriptor_either[d] = 1;
+        if (!commit_applied[d]) begin
+          descriptor_alt[d] = descriptor[d];
+          descriptor[d] = {high, staging};
+          descriptor_known[d] = 1;
+        end
+      end
+    endfunction
+
+    function int decode(logic [11:0] address, output int index);
+      logic [11:0] a;
+      a = {address[11:2], 2'b00};
+      index = 0;
+      if (a < 12'h800) begin
+        index = int'(a[10:3]);
+        return a[2] ? 1 : 0;
+      end
+      case (a)
+        12'h800: return 2;
+        12'h804: return 3;
+        12'h808: return 4;
+        12'h820: return 6;
+        12'h824: return 7;
+        12'h828: return 8;
+        12'h830: return 9;
+        default: ;
+      endcase
+      if (a >= 12'h810 && a < 12'h810 + 12'(4 * banks)) begin
+        index = int'((a - 12'h810) / 4);
+        return 5;
+      end
+      return 10;
+    endfunction
+
+    // Register kinds: 0 DESC_LO, 1 DESC_HI, 2 CTRL, 3 STATUS, 4 ERROR, 5 TAG, 6 KERNELS,
+    // 7 CONTEXTS, 8 LOADS, 9 STAGE, 10 not in the map
+    function void apb_complete(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
+                               logic error, longint t0, longint t1, int cycles, bit aborted);
+      int kind;
+      int index;
+      bit apb_domain;
+      kind = decode(address, index);
+      if (aborted) begin
+        if (write && kind == 1)
+          commit_end(index, wdata, error, t0, t1, 1);
+        return;
+      end
+      apb_domain = (kind == 10) || (kind == 9) || (kind == 0 && write);
+      if (apb_domain && cycles != 1)
+        fail($sformatf("APB %s of %h took %0d access cycles, expected 1", write ? "write" : "read", address, cycles));
+      if (!apb_domain && cycles < 2 && !reset_overlaps(t0, t1))
+        fail($sformatf("APB %s of core register %h answered in its first access cycle", write ? "write" : "read",
+                       address));
+      if (kind == 10) begin
+        if (error !== 1'b1)
+          fail($sformatf("APB access to unmapped %h without PSLVERR", address));
+        return;
+      end
+      if (apb_domain) begin
+        if (error !== 1'b0)
+          fail($sformatf("APB access to %h with PSLVERR", address));
+        if (kind == 0)
+          staging = wdata;
+        else if (kind == 9 && !write && rdata !== staging)
+          fail($sformatf("STAGE reads %h, expected %h", rdata, staging));
+        return;
+      end
+
+      // core domain
+      if (reset_covers(t0, t1)) begin
+        if (error !== 1'b1)
+          fail($sformatf("APB access to core register %h in core reset without PSLVERR", address));
+        return;
+      end
+      if (write && kind == 1) begin
+        commit_end(index, wdata, error, t0, t1, 0);
+        if (!reset_overlaps(t0, t1) && error !== 1'b0)
+          fail($sformatf("DESC_HI write of descriptor %0d with PSLVERR", index));
+        return;
+      end
+      if (reset_overlaps(t0, t1))
+        return;
+      if (error !== 1'b0) begin
+        fail($sformatf("APB %s of %h with PSLVERR", write ? "write" : "read", address));
+        return;
+      end
+      if (write) begin
+        if (kind == 2)
+          ctrl_history.change({28'h0, wdata[3:0]}, {28'h0, wdata[3:0]}, 32'hffff_ffff, t0, t1 + 2);
+        if (kind == 4) begin
+          error_value = error_value & ~(wdata & 32'h7);
+          error_history.change(error_value, error_value, 32'h000f_ff07, t0, t1 + 2);
+        end
+        return;
+      end
+      case (kind)
+        0, 1: begin
+          logic [31:0] expected;
+          logic [31:0] other;
+          if (!descriptor_known[index])
+            return;
+          expected = kind ? descriptor[index][63:32] : descriptor[index][31:0];
+          other = kind ? descriptor_alt[index][63:32] : descriptor_alt[index][31:0];
+          if (rdata !== expected) begin
+            if (descriptor_either[index] && rdata === other) begin
+              descriptor[index] = descriptor_alt[index];
+            end else begin
+              fail($sformatf("DESC_%s %0d reads %h, expected %h", kind ? "HI" : "LO", index, rdata, expected));
+            end
+          end
+          descriptor_either[index] = 0;
+        end
+        2: if (!ctrl_history.allows(rdata, t0, t1 + 2))
+             fail($sformatf("CTRL reads %h, expected%s", rdata, ctrl_history.describe(t0, t1 + 2)));
+        3: defer(3, t0, t1, rdata, t1 + 4);
+        4: if (!error_history.allows(rdata, t0 - 2, t1 + 2))
+             fail($sformatf("ERROR reads %h, expected%s", rdata, error_history.describe(t0 - 2, t1 + 2)));
+        5: if (!tag_history[index].allows(rdata, t0 - 2, t1 + 2))
+             fail($sformatf("TAG_%0d reads %h, expected%s", index, rdata, tag_history[index].describe(t0 - 2, t1 + 2)));
+        6: if (!kernels_history.allows(rdata, t0 - 2, t1 + 2))
+             fail($sformatf("KERNELS reads %0d, expected%s", rdata, kernels_history.describe(t0 - 2, t1 + 2)));
+        7: defer(7, t0, t1, rdata, t1 + 8);
+        8: if (!loads_history.allows(rdata, t0 - 2, t1 + 2))
+             fail($sformatf("LOADS reads %0d, expected%s", rdata, loads_history.describe(t0 - 2, t1 + 2)));
+        default: ;
+      endcase
+    endfunction
+
+    function void defer(int kind, longint t0, longint t1, logic [31:0] observed, longint due);
+      helm_deferred_t d;
+      d.kind = kind;
+      d.t0 = t0;
+      d.t1 = t1;
+      d.observed = observed;
+      d.due = due;
+      deferred.push_back(d);
+    endfunction
+
+    function void run_deferred();
+      helm_deferred_t d;
+      while (deferred.size() > 0 && deferred[0].due <= now) begin
+        d = deferred.pop_front();
+        if (d.kind == 7) begin
+          logic [31:0] lo;
+          logic [31:0] hi;
+          lo = displayed_ring[(d.t0 + 2) % HISTORY];
+          hi = displayed_ring[(d.t1 + 6) % HISTORY];
+          if (d.observed < lo || d.observed > hi)
+            fail($sformatf("CONTEXTS reads %0d, expected %0d to %0d", d.observed, lo, hi));
+        end else begin
+          for (int b = 0; b < 3; b++) begin
+            bit ok;
+            ok = 0;
+            for (longint c = d.t0 - 2; c <= d.t1 + 2; c++) begin
+              if (d.observed[b] === 1'b1 && status_may1[c % HISTORY][b])
+                ok = 1;
+              if (d.observed[b] === 1'b0 && status_may0[c % HISTORY][b])
+                ok = 1;
+            end
+            if (!ok)
+              fail($sformatf("STATUS[%0d] reads %b", b, d.observed[b]));
+          end
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage
