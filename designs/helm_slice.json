@@ -52,7 +52,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=normal",
+      "+test=exits",
+      "+test=abort",
+      "+test=prefetch",
+      "+test=axi_error",
+      "+test=backpressure",
+      "+test=rewrite",
+      "+test=apb",
+      "+test=resets",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_slice0"
   },
