@@ -171,7 +171,8 @@ the register until it can be taken:
 - a prefetch is taken when it needs no load, or when the loader can accept a job.
 
 ``vliw_cmd_ready`` is therefore low while a start waits behind a running kernel
-or a prefetch waits for the loader.
+or a prefetch waits for the loader. A start whose kernel is loading is taken and
+waits for the load in the controller, so ``vliw_cmd_ready`` rises again.
 
 A kernel is *resident* when a bank tag holds its number in the state loading,
 loaded, pending or running and the tag is not stale. A start of a resident,
@@ -232,9 +233,10 @@ Handback
 ``vliw_array_mode`` is high exactly in the cycles in which ``cfg_valid`` is
 high. In the first cycle after a kernel's last context has left ``cfg_word``,
 ``vliw_array_mode`` is low and ``vliw_done_valid`` is high for one cycle with
-the status. A start that fails (status 2 or 3) pulses ``vliw_done_valid``
-within 8 cycles of being taken, or of its load failing, and never raises
-``vliw_array_mode``. A prefetch never pulses ``vliw_done_valid``. Done pulses
+the status. A start that fails pulses ``vliw_done_valid`` without raising
+``vliw_array_mode``: with status 2 within 8 cycles of being taken when its tag
+is already failed, or of the failing beat; with status 3 within 8 cycles of the
+loader's descriptor read. Two done pulses are never in adjacent cycles. A prefetch never pulses ``vliw_done_valid``. Done pulses
 come in the order of the starts.
 
 Bank tags and loads
@@ -271,12 +273,17 @@ in this order, lowest bank number first within each step:
 
 Loading, running and pending banks are otherwise never taken. A prefetch that
 finds no bank is still accepted by the loader, which reads its contexts into
-the 16-context fill FIFO and writes none until a bank frees. A start taken
-while the loader holds such a bankless prefetch gets a bank for it by the same
-order if the prefetch is of the start's own kernel; otherwise the prefetch is
-abandoned. A start that misses while the loader is busy with a load that has a
-bank waits for it to end. The bank of a prefetch's load turns pending at the
-end, and the bank of a start's load starts running.
+the 16-context fill FIFO and writes none until a bank frees. A start that
+misses while the loader holds such a bankless prefetch gets a bank for it by
+the same order if the prefetch is of the start's own kernel; otherwise the
+prefetch is abandoned. A start that misses while the loader is busy with a load
+that has a bank waits for it to end; if that load is of its own kernel, the
+start takes it over and runs when it ends. A prefetch that needs a load while
+the loader holds a bankless prefetch is accepted and dropped, since no bank
+could take it either; this keeps the command register free for the start that
+will free a bank. A prefetch that needs a load waits while a start waits for
+the loader. The bank of a prefetch's load turns pending at the end, and the
+bank of a start's load starts running.
 
 A tag turns loaded (or pending) only after the last fill write of its load has
 been written into the slices' SRAMs, so the first read of a new kernel never
@@ -298,8 +305,10 @@ one beat per cycle), a 64-context load takes at most 2,100 cycles from the
 acceptance of its prefetch to the tag turning pending, and under 2,100 is met
 with the loader idle at acceptance.
 
-On an error the load stops sending addresses, and its tag turns failed with its
-kernel number. Every beat still outstanding is accepted and dropped, and the
+On an error the load sends no new address (one already presented is held until
+accepted, as AXI requires, and drained like the others), and its tag turns
+failed with its kernel number. A beat that arrives with no burst outstanding is
+also an error. Every beat still outstanding is accepted and dropped, and the
 FIFO is emptied, before the next load sends its first address. A start waiting
 on the load ends with status 2 (``ERROR`` records the kernel number).
 
@@ -355,28 +364,66 @@ low until the core side answers (about 6 ``apb_clk`` cycles). An access to an
 address that is not in the map completes at once with ``apb_pslverr`` high and
 no effect.
 
-==============  ======  ======  =====  ================================================
-address         name    domain  type   contents
-==============  ======  ======  =====  ================================================
-0x000 + 8d      DESC_LO APB/core  RW   write: staging register; read: descriptor d [31:0]
-0x004 + 8d      DESC_HI core    RW     write: commit; read: descriptor d [63:32]
-0x800           CTRL    core    RW     [3:0] ``axi_id``, reset 0; other bits read 0
-0x804           STATUS  core    RO     [0] kernel running, [1] loader busy,
-                                       [2] command register full
-0x808           ERROR   core    W1C    [0] load error, [1] abort, [2] invalid descriptor,
-                                       [15:8] kernel of the last load error,
-                                       [19:16] last abort status
-0x810 + 4b      TAG_b   core    RO     [7:0] kernel, [10:8] state, [11] stale,
-                                       [17:12] II-1, [21:18] stages-1, [25:22] exit stage
-0x820           KERNELS core    RO     kernels ended (any status), wraps at 2^32
-0x824           CONTEXTS core   RO     contexts issued, wraps at 2^32
-0x828           LOADS   core    RO     loads completed without error, wraps at 2^32
-0x830           STAGE   APB     RO     the staging register
-==============  ======  ======  =====  ================================================
+============  ========  ========  ====  ====================================================
+address       name      domain    type  contents
+============  ========  ========  ====  ====================================================
+0x000 + 8d    DESC_LO   APB/core  RW    write: staging register (APB); read: descriptor
+                                        d [31:0] (core)
+0x004 + 8d    DESC_HI   core      RW    write: commit; read: descriptor d [63:32]
+0x800         CTRL      core      RW    [3:0] ``axi_id``
+0x804         STATUS    core      RO    [0] kernel running, [1] loader busy,
+                                        [2] command register full
+0x808         ERROR     core      W1C   [0] load error, [1] abort, [2] invalid descriptor,
+                                        [15:8] kernel of the last load error,
+                                        [19:16] last abort status
+0x810 + 4b    TAG_b     core      RO    [7:0] kernel, [10:8] state, [11] stale,
+                                        [17:12] II-1, [21:18] stages-1, [25:22] exit stage
+0x820         KERNELS   core      RO    kernels ended (any status), wraps at 2^32
+0x824         CONTEXTS  core      RO    contexts issued, wraps at 2^32
+0x828         LOADS     core      RO    loads completed without error, wraps at 2^32
+0x830         STAGE     APB       RO    the staging register
+============  ========  ========  ====  ====================================================
 
 ``d`` is 0 to 255 and ``b`` is 0 to ``HELM_BANKS``-1; TAG addresses of absent
 banks are not in the map. Reset values are 0. A write to a read-only register
-completes without error and has no effect.
+completes without error and has no effect (for a core register it still
+crosses). Bits not listed read 0.
+
+- ``STATUS[0]`` is high from the cycle a start is taken to its done pulse.
+  ``STATUS[1]`` is high while the loader holds a job, drains, or has a job
+  waiting to begin.
+- ``ERROR[0]`` and ``ERROR[15:8]`` are set by every load that ends on an AXI
+  error, from a start or a prefetch, with or without a bank. ``ERROR[2]`` is set
+  by every descriptor read that finds ``valid`` low. A start that ends at once
+  on a failed tag sets nothing again. A write of 1 clears bits 0 to 2; the
+  kernel and status fields hold, and an event in the same cycle as the clear
+  wins.
+- ``TAG_b`` shows the exit stage as clamped. A tag emptied by a commit keeps
+  its kernel number and shows stale 1 until a new load takes the bank.
+- ``axi_arid`` is taken from ``CTRL`` when a load begins, so a ``CTRL`` write
+  during a load applies to the next one.
+
+Requests in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ====================================================
+requests                                    outcome
+==========================================  ====================================================
+fill write and read on one slice SRAM       the read wins and the write is dropped; the top
+                                            never issues both
+start of a kernel and commit of its         the start runs on the tag's copy, and the bank
+descriptor in one cycle                     empties when the kernel ends
+prefetch that makes a tag pending, and a    the commit wins and the tag empties
+commit of that kernel, in one cycle
+loader choosing a bank, and a command       the loader wins; the command sees that bank as
+looking at it, in one cycle                 taken in that cycle
+loader and APB on the descriptor table      the loader wins and APB waits
+start during a load of another kernel       the start waits for the loader, then loads
+start during a load of its own kernel       the start is taken and runs when the load ends
+prefetch with no bank free                  accepted; it waits in the loader for a bank
+prefetch while such a prefetch waits        accepted and dropped
+exit and nonzero status at one edge         the status wins and the kernel aborts
+==========================================  ====================================================
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~
@@ -425,7 +472,10 @@ Core reset alone (``rst_n`` low, APB running):
   enables at ``cfg_word`` are 0;
 - the descriptor table keeps its contents;
 - an APB access to a core register completes with ``apb_pslverr`` high and no
-  effect. A ``DESC_HI`` write that had already crossed when the reset was
+  effect. The APB side sees the core leave reset up to 3 ``apb_clk`` edges
+  late, so an access that finds the core in reset waits up to 4 ``apb_clk``
+  cycles before it ends with the error; an access begun once
+  ``vliw_cmd_ready`` has risen completes normally. A ``DESC_HI`` write that had already crossed when the reset was
   asserted may or may not take effect. After its reset the core side takes no
   request until the APB side's request has been seen low;
 - APB-domain registers and ``DESC_LO`` writes work as usual;

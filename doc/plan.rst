@@ -66,18 +66,19 @@ scheduled for a fixed exit latency. ``array_exit`` arrives 35.39% into the
 period at the south edge, below the loop controller. The controller computes
 both next states (exit taken and not taken) from its own registers a cycle
 ahead, so that the input only selects between them in front of about 40
-flops: the context index, stage mask, rotating base, issue valid and the
-exit-taken flag. The qualifier comes from a flop.
+flops: two copies of the stage mask and of the issue valid, the exit-taken
+flag and the qualifier, 37 in all. The context index and the rotating base do
+not depend on the exit. The qualifier comes from a flop.
 
 Clocks and resets
 -----------------
 
-=============  ========  ============================  ============================
-clock          port      func                          shift
-=============  ========  ============================  ============================
-``core_clk``   ``clk``   1,058.2 ps (A0), 1,017.25 (B0)  10 ns
-``apb_clk``    ``apb_clk``  10 ns, asynchronous        10 ns
-=============  ========  ============================  ============================
+============  ===========  ==============================  ======
+clock         port         func                            shift
+============  ===========  ==============================  ======
+``core_clk``  ``clk``      1,058.2 ps (A0), 1,017.25 (B0)  10 ns
+``apb_clk``   ``apb_clk``  10 ns, asynchronous             10 ns
+============  ===========  ==============================  ======
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Timing is
 signed off at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and with 10% on
