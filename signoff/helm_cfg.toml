@@ -11,6 +11,12 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
+name = "helm_slice"
+lef = "build/layout/helm_slice/views/helm_slice.lef"
+gds = "build/layout/helm_slice/final.gds"
+lib = { slow = "build/layout/helm_slice/views/helm_slice_slow.lib", fast = "build/layout/helm_slice/views/helm_slice_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
