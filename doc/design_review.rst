@@ -63,8 +63,8 @@ records in runs/.
      - The tag turns loaded only after the last fill write has been written
        into the slice's SRAM.
      - Slice assertion that a read and a fill write never meet on one SRAM,
-       with ``+test=kernels`` starting a kernel in the first cycle its load
-       allows.
+       in every run; ``+test=workload`` measures the load time by starting a
+       kernel at the earliest cycle that still gives the start latency of 6.
    * - R6
      - Every start reads the single-port descriptor table after the loader's
        read of the preceding prefetch, so each kernel loses two cycles and the
@@ -82,7 +82,7 @@ records in runs/.
      - A failed load marks its tag failed with the kernel number, a waiting
        start ends at once with status 2, and every outstanding beat is
        drained before the next load's data is used.
-     - ``+test=axi_errors`` (error on the first, a middle and the last burst,
+     - ``+test=axi_error`` (error on the first, a middle and the last burst,
        for a start and for a prefetch).
    * - R8
      - The descriptor SRAM has no write mask, so a 32-bit APB write is a
@@ -93,7 +93,7 @@ records in runs/.
      - The low word waits in a staging register and the high word commits all
        64 bits in one write. A commit makes that kernel's tags stale and
        abandons its load, and a start uses the parameters stored in its tag.
-     - ``+test=descriptors`` (rewrite while resident, loading and running, and
+     - ``+test=rewrite`` (rewrite while resident, loading and running, and
        with a bankless prefetch).
    * - R9
      - With synchronous resets the clock gates are closed after the first
@@ -102,7 +102,7 @@ records in runs/.
      - serious
      - Every clock gate is open while its domain is in reset.
      - Four-state simulation after reset (simulator, project script) and
-       ``+test=core_reset``.
+       ``+test=resets``.
    * - R10
      - An APB write has crossed and changed the SRAM when the core reset is
        asserted. The master gets PSLVERR although the write took effect, and
@@ -110,7 +110,7 @@ records in runs/.
      - minor
      - Such a write may or may not take effect, and after its reset the core
        side waits for the request to drop before it accepts another.
-     - ``+test=core_reset`` (core reset during a descriptor commit).
+     - ``+test=resets`` (core reset during a descriptor commit).
    * - R11
      - II 2, four stages, exit stage 2, mask 1111, exit at context 1 so the
        next context wraps. Clearing before the shift leaves 1100, and the
