@@ -28,6 +28,21 @@ slice     ``helm_slice``  4          8 x ``fakeram7_64x256`` (2 banks x 4 parts)
 top       ``helm_cfg``    1          2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
 ========  ==============  =========  ============================================
 
+Cells were counted at the first synthesis (slow corner, RVT and LVT, before
+scan and repair). The requirement's estimates were 24,000 cells per slice and
+14,000 at the top. The logic needs far fewer: the slice is mostly its 2,899
+pipeline and pass-through flops with an inverter each (the kit's flops have an
+inverted output only), and the top's own logic is about 1,250 flops. The
+estimates are corrected to the counts below, and nothing is added to reach
+the old ones.
+
+========  ============  =======  =====================  ==================
+level     estimate      cells    flops                  cell area (um2)
+========  ============  =======  =====================  ==================
+slice     24,000        7,197    2,899                  1,158
+top       14,000        4,640    1,255                  651
+========  ============  =======  =====================  ==================
+
 The slice is hardened once and placed four times, ``u_slice0`` at the west end
 for quadrant 0. It is instantiated without parameter overrides. The bank count
 is ``HELM_BANKS`` in rtl/helm_config.vh (1 to 3); at 2 the block holds
@@ -140,14 +155,20 @@ straps, which are the slice's supply pins, so M6 and M7 above the slice stay
 free for the top.
 
 The outline follows from the first synthesis and the required 48% starting
-utilization at 2.4:1. Its derivation and final size are in
-flow/helm_slice/floorplan.tcl and the placement record in runs/.
+utilization at 2.4:1. The eight SRAMs take 12,449 um2, the cells 1,158 um2 and
+the taps about 110 um2, so 48% needs a core of about 28,600 um2, or
+262 x 109 um at 2.4:1. Snapped to the row height and track grid, the core is
+260.9 x 110.2 um (2.37:1) at 47.8%. This leaves a 30.9 um channel east of each
+SRAM column and a 15.5 um strip along the south edge. The derivation is
+written out in flow/helm_slice/floorplan.tcl.
 
 Top
 ~~~
 
 The four slices sit in a row with 10 um channels, and the top's own region
-(about 90 um wide) is at the east end. In it the loop controller is at the
+(about 90 um wide) is at the east end. With the slice's outline that gives a
+core of 1,178.5 x 123.1 um, narrower than the first estimate of 1,250 um
+because the slice is. In it the loop controller is at the
 south by the ``array_exit`` pin, the loader and its two fill buffers at the
 east edge by the AXI pins, the descriptor table between them and the APB logic
 at the north. Strips along the north and south edges hold the port buffers in
