@@ -305,10 +305,11 @@ one beat per cycle), a 64-context load takes at most 2,100 cycles from the
 acceptance of its prefetch to the tag turning pending, and under 2,100 is met
 with the loader idle at acceptance.
 
-On an error the load sends no new address (one already presented is held until
-accepted, as AXI requires, and drained like the others), and its tag turns
-failed with its kernel number. A beat that arrives with no burst outstanding is
-also an error. Every beat still outstanding is accepted and dropped, and the
+On an error the load sends no new address after the edge at which the failing
+beat is accepted (one already presented is held until accepted, as AXI
+requires, and drained like the others), and its tag turns failed with its
+kernel number. During a load, a beat that arrives with no burst outstanding is
+also an error; between loads such a beat is ignored. Every beat still outstanding is accepted and dropped, and the
 FIFO is emptied, before the next load sends its first address. A start waiting
 on the load ends with status 2 (``ERROR`` records the kernel number).
 
@@ -436,7 +437,7 @@ write, so no reader ever sees half a descriptor. Reads of ``DESC_LO`` and
 
 A commit of descriptor d makes every tag that holds kernel d stale:
 
-- an empty, loaded, pending or failed tag becomes empty;
+- a loaded, pending or failed tag becomes empty;
 - a loading tag's load is abandoned, drained as after an error, and its tag
   becomes empty; a start waiting on it asks for a new load, which reads the new
   descriptor;
@@ -451,7 +452,9 @@ Descriptor table port
 The loader and APB share the table's single port. The loader wins a cycle in
 which both ask, and APB waits. A load reads the descriptor in one cycle, so it
 sees either the whole old or the whole new descriptor: a commit that comes after
-the loader's read makes that load stale as above.
+the loader's read makes that load stale as above. This holds for a read that
+found ``valid`` low too: ``ERROR[2]`` is set, and a start waiting on it asks for
+a new load instead of ending with status 3.
 
 Resets
 ------

@@ -1,8 +1,9 @@
 // Bank tags.
 // Every bank has a tag with its kernel, state, stale flag and the loop parameters copied when its load
-// began. The controller and the loader change the tags through single-cycle requests, and a descriptor
-// commit marks every tag of its kernel stale. The loader's bank choice is made here, in the order
-// failed bank of the same kernel, empty or failed, loaded, and for a start a pending bank.
+// began. The loader changes the tags through single-cycle requests, the controller's launches and pending
+// marks land one cycle after its request, and a descriptor commit marks every tag of its kernel stale. The
+// loader's bank choice is made here, in the order failed bank of the same kernel, empty or failed, loaded,
+// and for a start a pending bank.
 `include "helm_config.vh"
 
 module helm_bank_tags (
@@ -25,6 +26,7 @@ module helm_bank_tags (
     output wire                        choose_found,
     output wire                        choose_grant,
     output reg  [1:0]                  choose_bank,
+    output reg  [`HELM_BANKS-1:0]      choose_hit,
 
     input  wire                        load_complete,
     input  wire                        load_fail,
@@ -58,6 +60,25 @@ module helm_bank_tags (
     reg [3:0] stages_m1 [0:BANKS-1];
     reg [3:0] exit_stage [0:BANKS-1];
 
+    // Launches and pending marks from the controller are registered here, so a tag update never waits for
+    // the command lookup of the same cycle. Until the update lands its bank is kept out of the choice, and
+    // a pending mark lands only on a tag that is still loaded.
+    reg [BANKS-1:0] run;
+    reg [BANKS-1:0] pend;
+    integer         t;
+
+    always @(posedge clk) begin
+        for (t = 0; t < BANKS; t = t + 1) begin
+            if (!rst_n) begin
+                run[t] <= 1'b0;
+                pend[t] <= 1'b0;
+            end else begin
+                run[t] <= run_set && run_bank == t[1:0];
+                pend[t] <= pend_set && pend_bank == t[1:0];
+            end
+        end
+    end
+
     // Bank choice. The loader's kernel and the tags' kernels are steady while it asks, so their match is
     // taken from a register.
     reg [BANKS-1:0] job_match;
@@ -66,14 +87,15 @@ module helm_bank_tags (
     reg [BANKS-1:0] loaded;
     reg [BANKS-1:0] pending;
     reg [BANKS-1:0] candidates;
+    reg             below;
     integer         b;
 
     always @(*) begin
         for (b = 0; b < BANKS; b = b + 1) begin
             own_failed[b] = state[b] == FAILED && job_match[b];
-            free[b] = state[b] == EMPTY || state[b] == FAILED;
-            loaded[b] = state[b] == LOADED;
-            pending[b] = state[b] == PENDING && choose_start;
+            free[b] = (state[b] == EMPTY || state[b] == FAILED) && !run[b];
+            loaded[b] = state[b] == LOADED && !run[b] && !pend[b];
+            pending[b] = state[b] == PENDING && choose_start && !run[b];
         end
 
         if (|own_failed) begin
@@ -86,6 +108,12 @@ module helm_bank_tags (
             candidates = pending;
         end
 
+        // Lowest candidate, one-hot for the tags and the controller, encoded for the loader
+        below = 1'b0;
+        for (b = 0; b < BANKS; b = b + 1) begin
+            choose_hit[b] = choose_request && candidates[b] && !below;
+            below = below || candidates[b];
+        end
         choose_bank = 2'd0;
         for (b = BANKS - 1; b >= 0; b = b - 1) begin
             if (candidates[b]) begin
@@ -99,26 +127,19 @@ module helm_bank_tags (
 
     // Tag updates
     reg [BANKS-1:0] commit_hit;
-    reg [BANKS-1:0] chosen;
-    reg [BANKS-1:0] run;
     reg [BANKS-1:0] ended;
     reg [BANKS-1:0] complete;
     reg [BANKS-1:0] fail;
-    reg [BANKS-1:0] pend;
+    wire            commit_chosen = commit && commit_kernel == choose_kernel;
 
     always @(*) begin
         for (b = 0; b < BANKS; b = b + 1) begin
             commit_hit[b] = commit && kernel[b] == commit_kernel && state[b] != EMPTY;
-            chosen[b] = choose_grant && choose_bank == b[1:0];
-            run[b] = run_set && run_bank == b[1:0];
             ended[b] = end_set && end_bank == b[1:0];
             complete[b] = load_complete && state[b] == LOADING && load_bank == b[1:0];
             fail[b] = load_fail && state[b] == LOADING && load_bank == b[1:0];
-            pend[b] = pend_set && pend_bank == b[1:0];
         end
     end
-
-    integer t;
 
     always @(posedge clk) begin
         for (t = 0; t < BANKS; t = t + 1) begin
@@ -139,15 +160,16 @@ module helm_bank_tags (
                 ii_m1[t] <= 6'd0;
                 stages_m1[t] <= 4'd0;
                 exit_stage[t] <= 4'd0;
-            end else if (chosen[t]) begin
+            end else if (choose_hit[t]) begin
+                // A commit of the chosen kernel at the same edge empties the new tag, as the job goes stale
                 kernel[t] <= choose_kernel;
-                state[t] <= LOADING;
-                stale[t] <= 1'b0;
+                state[t] <= commit_chosen ? EMPTY : LOADING;
+                stale[t] <= commit_chosen;
                 ii_m1[t] <= choose_ii_m1;
                 stages_m1[t] <= choose_stages_m1;
                 exit_stage[t] <= choose_exit_stage;
             end else if (run[t]) begin
-                // A start and a commit at the same edge let the start run on the old copy
+                // A commit at or just before the launch lets the start run on the old copy
                 state[t] <= RUNNING;
                 stale[t] <= stale[t] | commit_hit[t];
             end else if (ended[t]) begin
@@ -160,7 +182,7 @@ module helm_bank_tags (
                 state[t] <= load_start ? RUNNING : PENDING;
             end else if (fail[t]) begin
                 state[t] <= FAILED;
-            end else if (pend[t]) begin
+            end else if (pend[t] && state[t] == LOADED) begin
                 state[t] <= PENDING;
             end
         end

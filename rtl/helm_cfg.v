@@ -131,6 +131,7 @@ module helm_cfg (
     wire        choose_found;
     wire        choose_grant;
     wire [1:0]  choose_bank;
+    wire [BANKS-1:0] choose_hit;
     wire        tag_complete;
     wire        tag_fail;
     wire [1:0]  job_bank;
@@ -193,8 +194,7 @@ module helm_cfg (
         .pend_bank          (pend_bank),
         .end_set            (end_set),
         .end_bank           (end_bank),
-        .choose_grant       (choose_grant),
-        .choose_bank        (choose_bank),
+        .choose_hit         (choose_hit),
         .load_idle          (load_idle),
         .load_active        (load_active),
         .load_kernel        (load_kernel),
@@ -234,6 +234,7 @@ module helm_cfg (
         .choose_found      (choose_found),
         .choose_grant      (choose_grant),
         .choose_bank       (choose_bank),
+        .choose_hit        (choose_hit),
         .load_complete     (tag_complete),
         .load_fail         (tag_fail),
         .load_start        (load_start),

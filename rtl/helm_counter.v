@@ -16,16 +16,24 @@ module helm_counter (
         .gated_clk (counter_clk)
     );
 
-    // Two halves, so that no carry runs the full 32 bits in one cycle
-    wire low_full = &count[15:0];
+    // Each of the lower three bytes keeps a flag that it is all ones, updated with the count, so the
+    // carry into a byte is an AND of flags and no add runs further than one byte.
+    reg  [2:0] ones;
+    wire [3:0] carry = {&ones, &ones[1:0], ones[0], 1'b1};
+    integer    k;
 
     always @(posedge counter_clk) begin
         if (!rst_n) begin
             count <= 32'd0;
+            ones <= 3'd0;
         end else begin
-            count[15:0] <= count[15:0] + 16'd1;
-            if (low_full) begin
-                count[31:16] <= count[31:16] + 16'd1;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (carry[k]) begin
+                    count[8*k +: 8] <= count[8*k +: 8] + 8'd1;
+                end
+            end
+            for (k = 0; k < 3; k = k + 1) begin
+                ones[k] <= carry[k] ? count[8*k +: 8] == 8'hfe : count[8*k +: 8] == 8'hff;
             end
         end
     end

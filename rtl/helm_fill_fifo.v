@@ -11,7 +11,7 @@ module helm_fill_fifo (
     input  wire         push_pair,
     input  wire [127:0] beat,
     input  wire         pop,
-    output reg  [8:0]   count,
+    output wire         empty,
     output wire [255:0] rdata
 );
 
@@ -34,33 +34,30 @@ module helm_fill_fifo (
         end
     end
 
-    // Pointers, where the loader never pushes a pair and pops in one cycle
-    reg [7:0] write_pointer;
-    reg [7:0] read_pointer;
+    // Pointers with a wrap bit, since the loader can fill all 256 entries. The loader never pushes a pair
+    // and pops in one cycle.
+    reg [8:0] write_pointer;
+    reg [8:0] read_pointer;
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            write_pointer <= 8'd0;
-            read_pointer <= 8'd0;
-            count <= 9'd0;
+            write_pointer <= 9'd0;
+            read_pointer <= 9'd0;
         end else begin
             if (push_pair) begin
-                write_pointer <= write_pointer + 8'd1;
+                write_pointer <= write_pointer + 9'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 8'd1;
-            end
-            if (push_pair) begin
-                count <= count + 9'd1;
-            end else if (pop) begin
-                count <= count - 9'd1;
+                read_pointer <= read_pointer + 9'd1;
             end
         end
     end
 
+    assign empty = write_pointer == read_pointer;
+
     // Even beat in the low SRAM, odd beat in the high one
     wire       access = push_pair | pop;
-    wire [7:0] address = push_pair ? write_pointer : read_pointer;
+    wire [7:0] address = push_pair ? write_pointer[7:0] : read_pointer[7:0];
 
     helm_sram_256x128 u_ram_low (
         .clk   (clk),

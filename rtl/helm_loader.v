@@ -134,6 +134,7 @@ module helm_loader (
     wire       counted = beat_valid && expected;
     wire       retire = counted && burst_end;
     wire       beat_bad = beat_resp != 2'd0 || beat_id != axi_arid || beat_last != burst_end || !expected;
+    wire       beat_fault = beat_valid && beat_bad;
 
     // Errors and stale commits stop the job one cycle later, from registers, so a bank is never chosen
     // in the cycle of a stop
@@ -145,7 +146,7 @@ module helm_loader (
             beat_error <= 1'b0;
             stale <= 1'b0;
         end else begin
-            beat_error <= beat_valid && running && beat_bad;
+            beat_error <= running && beat_fault;
             stale <= commit_hit && (checking || running);
         end
     end
@@ -192,9 +193,9 @@ module helm_loader (
     // the failed or emptied bank, so the stop is kept off these paths.
     wire         push_low = counted && running && !beat_count[0];
     wire         push_pair = counted && running && beat_count[0];
-    wire [8:0]   fifo_count;
+    wire         fifo_empty;
     wire [255:0] fifo_data;
-    wire         pop = running && banked && fifo_count != 9'd0 && !push_pair;
+    wire         pop = running && banked && !fifo_empty && !push_pair;
 
     helm_fill_fifo u_fifo (
         .clk       (clk),
@@ -205,56 +206,106 @@ module helm_loader (
         .push_pair (push_pair),
         .beat      (beat_data),
         .pop       (pop),
-        .count     (fifo_count),
+        .empty     (fifo_empty),
         .rdata     (fifo_data)
     );
 
-    // Address channel. Both next states are formed ahead of axi_arready, which only selects between them.
-    reg  [31:0] address;
+    // Address channel. axi_arready only selects the next valid and address, both formed ahead of it. The
+    // counters take a handshake one cycle later, and the next valid is formed from their values with it
+    // applied. The FIFO read comes late, so it only selects between room checks made without it.
+    reg         handshake;
     reg  [7:0]  bursts_left;
     reg  [8:0]  space;
-    wire        handshake = axi_arvalid && axi_arready;
     wire [6:0]  contexts = {1'b0, desc_ii_m1} + 7'd1;
-    wire [2:0]  outstanding_after = outstanding - {2'd0, retire};
-    wire [8:0]  space_after = space + {8'd0, pop};
-    wire        sending = running && !stop;
-    wire        send_after_handshake = sending && bursts_left > 8'd1 && outstanding_after < 3'd3 && space_after >= 9'd16;
-    wire        send_without_handshake = start_run || (sending && bursts_left != 8'd0 && outstanding_after < 3'd4 && space_after >= 9'd8);
+    wire [7:0]  bursts_now = bursts_left - {7'd0, handshake};
+    wire [2:0]  outstanding_now = outstanding + {2'd0, handshake} - {2'd0, retire};
+    wire [8:0]  space_kept = space - {5'd0, handshake, 3'd0};
+    wire        room_one = pop ? space_kept >= 9'd7 : space_kept >= 9'd8;
+    wire        room_two = pop ? space_kept >= 9'd15 : space_kept >= 9'd16;
+    // A failing beat holds back the next address at once, ahead of the registered stop
+    wire        sending = running && !stop && !beat_fault;
+    wire        send_after_handshake = sending && bursts_now > 8'd1 && outstanding_now < 3'd3 && room_two;
+    wire        send_without_handshake = start_run || (sending && bursts_now != 8'd0 && outstanding_now < 3'd4 && room_one);
+    // AXI keeps an address valid until it is taken, even when the job stops
+    wire        arvalid_next = axi_arvalid ? !axi_arready || send_after_handshake : send_without_handshake;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             axi_arvalid <= 1'b0;
-            address <= 32'd0;
+            handshake <= 1'b0;
             bursts_left <= 8'd0;
             outstanding <= 3'd0;
             space <= 9'd0;
         end else begin
-            // AXI keeps an address valid until it is taken, even when the job stops
-            if (axi_arvalid) begin
-                axi_arvalid <= !axi_arready || send_after_handshake;
-            end else begin
-                axi_arvalid <= send_without_handshake;
-            end
+            axi_arvalid <= arvalid_next;
+            handshake <= axi_arvalid && axi_arready;
 
-            if (start_run) begin
-                address <= {desc_data[30:0], 1'b0};
+            outstanding <= outstanding_now;
+
+            // Loaded in the descriptor check, since they only count while the job runs
+            if (checking) begin
                 bursts_left <= {contexts, 1'b0};
                 space <= 9'd256;
-            end else if (handshake) begin
-                address[7:0] <= address[7:0] + 8'd1;
-                if (&address[7:0]) begin
-                    address[31:8] <= address[31:8] + 24'd1;
-                end
-                bursts_left <= bursts_left - 8'd1;
-                space <= space_after - 9'd8;
             end else begin
-                space <= space_after;
+                bursts_left <= bursts_now;
+                space <= pop ? space_kept + 9'd1 : space_kept;
             end
+        end
+    end
 
-            if (handshake) begin
-                outstanding <= outstanding_after + 3'd1;
-            end else begin
-                outstanding <= outstanding_after;
+    // Burst addresses in units of 256 bytes: the presented one, the next and the one after. The next two
+    // step one cycle after each handshake, so in that cycle the next still equals the presented one and a
+    // back-to-back handshake takes the one after. A job begins in that same state. Each byte of the one
+    // after keeps an all-ones flag, so a carry never runs further than one byte in a cycle. Each byte of
+    // the presented address sees the handshake through its own copy of the valid flop, which splits
+    // axi_arready into four small loads.
+    reg  [3:0]  valid_byte;
+    reg  [31:0] address;
+    reg  [31:0] address_next;
+    reg  [31:0] address_after;
+    reg  [2:0]  after_ones;
+    reg         step;
+    reg  [31:0] after_step;
+    reg  [2:0]  after_step_ones;
+    wire [3:0]  after_carry = {&after_ones, &after_ones[1:0], after_ones[0], 1'b1};
+    wire [31:0] address_base = {desc_data[30:0], 1'b0};
+    wire [31:0] address_taken = step ? address_after : address_next;
+    integer     k;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            after_step[8*k +: 8] = after_carry[k] ? address_after[8*k +: 8] + 8'd1 : address_after[8*k +: 8];
+        end
+        for (k = 0; k < 3; k = k + 1) begin
+            after_step_ones[k] = after_carry[k] ? address_after[8*k +: 8] == 8'hfe : after_ones[k];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_byte <= 4'd0;
+            address <= 32'd0;
+            address_next <= 32'd0;
+            address_after <= 32'd0;
+            after_ones <= 3'd0;
+            step <= 1'b0;
+        end else begin
+            valid_byte <= {4{arvalid_next}};
+            for (k = 0; k < 4; k = k + 1) begin
+                if (start_run) begin
+                    address[8*k +: 8] <= address_base[8*k +: 8];
+                end else if (valid_byte[k] && axi_arready) begin
+                    address[8*k +: 8] <= address_taken[8*k +: 8];
+                end
+            end
+            step <= checking || (axi_arvalid && axi_arready);
+            if (checking) begin
+                address_after <= {desc_data[30:0], 1'b1};
+                after_ones <= {&desc_data[22:15], &desc_data[14:7], &desc_data[6:0]};
+            end else if (step) begin
+                address_next <= address_after;
+                address_after <= after_step;
+                after_ones <= after_step_ones;
             end
         end
     end
@@ -313,7 +364,7 @@ module helm_loader (
 
             if (stop) begin
                 draining <= 1'b1;
-            end else if (draining && outstanding == 3'd0 && !axi_arvalid) begin
+            end else if (draining && outstanding == 3'd0 && !handshake && !axi_arvalid) begin
                 draining <= 1'b0;
             end
 
@@ -329,7 +380,7 @@ module helm_loader (
 
     assign idle = !job_valid && !draining && !submit_request;
     assign active = job_valid;
-    assign bankless = running && !banked && no_bank;
+    assign bankless = running && !banked && no_bank && !stop;
     assign desc_read = reading;
     assign desc_kernel = job_kernel;
 
@@ -351,10 +402,11 @@ module helm_loader (
             event_start <= 1'b0;
         end else begin
             failed_event <= error;
-            invalid_event <= checking && !desc_valid && !commit_hit;
+            invalid_event <= checking && !desc_valid;
             complete_event <= complete;
             event_kernel <= job_kernel;
-            event_start <= job_start;
+            // A commit in this cycle abandons the job, so a waiting start loads again rather than failing
+            event_start <= job_start && !commit_hit;
         end
     end
 

@@ -1,9 +1,10 @@
 // Loop controller.
 // A command waits in the command register until the kernel slot (for a start) or the loader (for a prefetch
-// that needs a load) can take it, and the slot then launches a resident kernel from its tag or waits for its
-// load. While a kernel runs, the issue register steps through its contexts, and array_exit only selects
-// between two next states formed from the controller's own flops. A four-deep copy of the issue valid tells
-// when a context is at the array, which qualifies exit and status and times the handback.
+// that needs a load) can take it, and a prefetch that finds the loader holding a bankless one is dropped.
+// The slot launches a resident kernel from its tag or waits for its load. While a kernel runs, the issue
+// register steps through its contexts, and array_exit only selects between two next states formed from the
+// controller's own flops. A four-deep copy of the issue valid tells when a context is at the array, which
+// qualifies exit and status and times the handback.
 `include "helm_config.vh"
 
 module helm_loop_ctrl (
@@ -39,8 +40,7 @@ module helm_loop_ctrl (
     output wire [1:0]                  pend_bank,
     output wire                        end_set,
     output wire [1:0]                  end_bank,
-    input  wire                        choose_grant,
-    input  wire [1:0]                  choose_bank,
+    input  wire [`HELM_BANKS-1:0]      choose_hit,
 
     input  wire                        load_idle,
     input  wire                        load_active,
@@ -90,7 +90,6 @@ module helm_loop_ctrl (
     reg [BANKS-1:0] cmd_ready_bank;
     reg [BANKS-1:0] cmd_loaded_bank;
     reg [BANKS-1:0] cmd_resident_bank;
-    reg [BANKS-1:0] cmd_failed_bank;
     reg [BANKS-1:0] slot_ready_bank;
     reg [BANKS-1:0] slot_loading_bank;
     reg [BANKS-1:0] slot_failed_bank;
@@ -107,19 +106,15 @@ module helm_loop_ctrl (
     // on it and the choice needs no hold. A command of the loader's own kernel finds the loading tag a
     // cycle later. The waiting start reads the tags as they are, since a bank that it can launch is
     // pending or running and never chosen.
-    reg chosen;
-
     always @(*) begin
         for (b = 0; b < BANKS; b = b + 1) begin
-            chosen = choose_grant && choose_bank == b[1:0];
             state = tag_state[3*b +: 3];
             fresh = !tag_stale[b];
-            cmd_match = !chosen && tag_kernel[8*b +: 8] == cmd_number;
+            cmd_match = !choose_hit[b] && tag_kernel[8*b +: 8] == cmd_number;
             slot_match = tag_kernel[8*b +: 8] == slot_kernel;
             cmd_ready_bank[b] = cmd_match && fresh && (state == LOADED || state == PENDING);
             cmd_loaded_bank[b] = cmd_match && fresh && state == LOADED;
             cmd_resident_bank[b] = cmd_match && fresh && (state == LOADING || state == LOADED || state == PENDING || state == RUNNING);
-            cmd_failed_bank[b] = cmd_match && fresh && state == FAILED;
             // The waiting start owns a running tag even when a commit made it stale
             slot_ready_bank[b] = slot_match && ((fresh && (state == LOADED || state == PENDING)) || state == RUNNING);
             slot_loading_bank[b] = slot_match && fresh && state == LOADING;
@@ -146,12 +141,11 @@ module helm_loop_ctrl (
     wire slot_idle = slot == SLOT_IDLE;
     wire slot_wait = slot == SLOT_WAIT;
     wire slot_run = slot == SLOT_RUN;
-    // A failing start waits out a done pulse still high, so that two pulses never touch
-    wire start_fails = !(|cmd_resident_bank) && |cmd_failed_bank;
-    wire start_take = cmd_full && !cmd_prefetch && slot_idle && !(done_valid && start_fails);
+    // A start that cannot launch waits in the slot, a failed kernel included. It fails from there a cycle
+    // later, so its done pulse never touches the one before, and the take needs no tag lookup.
+    wire start_take = cmd_full && !cmd_prefetch && slot_idle;
     wire start_launch = start_take && |cmd_ready_bank;
-    wire start_fail = start_take && start_fails;
-    wire start_wait = start_take && !start_launch && !start_fail;
+    wire start_wait = start_take && !start_launch;
 
     // Waiting start
     wire event_own = load_event_start && load_event_kernel == slot_kernel;
@@ -168,7 +162,11 @@ module helm_loop_ctrl (
     // Prefetch from the command register, after a waiting start for the loader
     wire prefetch_cmd = cmd_full && cmd_prefetch;
     wire prefetch_hit = prefetch_cmd && |cmd_resident_bank;
-    wire prefetch_load = prefetch_cmd && !(|cmd_resident_bank) && load_idle && !slot_wait;
+    wire prefetch_miss = prefetch_cmd && !(|cmd_resident_bank) && !slot_wait;
+    wire prefetch_load = prefetch_miss && load_idle;
+    // A miss behind a bankless prefetch is dropped, because no bank could take it either and holding it
+    // would keep out the start that frees one. A bank granted in this cycle makes the loader banked.
+    wire prefetch_drop = prefetch_miss && load_bankless && !(|choose_hit);
 
     // Kernel end, when its last context has left the slices
     reg  [4:1] valid_pipe;
@@ -189,7 +187,7 @@ module helm_loop_ctrl (
 
     // Command register
     wire cmd_accept = cmd_valid && cmd_ready;
-    wire cmd_take = start_take || prefetch_hit || prefetch_load;
+    wire cmd_take = start_take || prefetch_hit || prefetch_load || prefetch_drop;
     wire cmd_full_next = (cmd_full && !cmd_take) || cmd_accept;
 
     always @(posedge clk) begin
@@ -230,10 +228,10 @@ module helm_loop_ctrl (
                 slot_kernel <= cmd_number;
             end
 
-            done_valid <= kernel_end || start_fail || wait_fail || wait_invalid;
+            done_valid <= kernel_end || wait_fail || wait_invalid;
             if (kernel_end) begin
                 done_status <= {1'b0, aborted};
-            end else if (start_fail || wait_fail) begin
+            end else if (wait_fail) begin
                 done_status <= 2'd2;
             end else if (wait_invalid) begin
                 done_status <= 2'd3;
@@ -389,7 +387,8 @@ module helm_loop_ctrl (
         end
     end
 
-    assign kernel_running = slot_run;
+    // From the start's take to its done pulse, waits for a load included
+    assign kernel_running = !slot_idle || done_valid;
     assign command_full = cmd_full;
 
 endmodule
