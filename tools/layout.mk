@@ -36,7 +36,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
   OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
-  SDC_FILE=$(abspath $(call layout_sdc,$(1))) $(LAYOUT_HOOKS_$(1))
+  SDC_FILE=$(abspath $(call layout_sdc,$(1))) LEVEL_SDC_FILE=$(abspath $(call layout_sdc,$(1))) \
+  $(LAYOUT_HOOKS_$(1))
 
 LAYOUT_SLICE_RTL := rtl/helm_slice.v rtl/helm_sram_64x256.v rtl/helm_clock_gate.v
 
@@ -59,6 +60,10 @@ $(LAYOUT_BUILD)/helm_cfg/quick/helm_cfg.v: $(LAYOUT_TOP_RTL) rtl/helm_config.vh 
 	  $(if $(wildcard $(call layout_sdc,helm_cfg)),--sdc $(call layout_sdc,helm_cfg) --sdc-dir /opt/signoff) \
 	  -I rtl -o $@ $(LAYOUT_TOP_RTL) > $(@D)/gatesyn.log 2>&1 || (tail -20 $(@D)/gatesyn.log; exit 1)
 
+# Scripts of the stages after the floorplan, which must not rerun it
+LAYOUT_LATE_SCRIPTS := %place_post.tcl %repair_post.tcl %/global_place_skip_io_post.tcl %/hop.tcl %/hop_check.tcl \
+  %/repeaters.tcl %/global_route_pre.tcl
+
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
 	mkdir -p $$(@D)
@@ -74,13 +79,15 @@ $(call layout_results,$(1))/1_synth.odb: $(call layout_results,$(1))/1_2_yosys.v
 	$(call layout_flow,$(1)) do-1_synth
 
 $(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth.odb flow/$(1)/config.mk \
-    $(filter-out %place_post.tcl %repair_post.tcl flow/$(1)/hop.tcl,$(wildcard flow/$(1)/*.tcl)) flow/$(1)/pin_order.cfg \
+    $(filter-out $(LAYOUT_LATE_SCRIPTS),$(wildcard flow/$(1)/*.tcl)) flow/$(1)/pin_order.cfg \
     flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/pins.tcl
 	$(call layout_flow,$(1)) do-floorplan
 
 $(call layout_results,$(1))/3_6_place_repair_timing.odb: $(call layout_results,$(1))/2_floorplan.odb \
-    $(wildcard flow/$(1)/*place*_post.tcl flow/$(1)/hop.tcl flow/common/*place*_post.tcl) flow/common/scan_stitch.tcl \
-    flow/common/slack.tcl $(if $(LAYOUT_HOOKS_$(1)),tools/layout_buses.tcl)
+    $(wildcard flow/$(1)/*place*_post.tcl flow/$(1)/hop.tcl \
+      flow/$(1)/repeaters.tcl flow/common/*place*_post.tcl) \
+    flow/common/scan_stitch.tcl flow/common/slack.tcl $(if $(LAYOUT_HOOKS_$(1)),tools/layout_ports.tcl) \
+    $(if $(filter helm_cfg,$(1)),tools/layout_buses.tcl)
 	$(call layout_flow,$(1)) do-place do-3_6_place_repair_timing
 	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).scan_chains
 
@@ -93,18 +100,58 @@ $(LAYOUT_BUILD)/$(1)/$(1)_place.png: $(LAYOUT_BUILD)/$(1)/$(1)_place.def
 	  LAYOUT_DEF=$$< LAYOUT_PNG=$$@ \
 	  $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl > $(LAYOUT_BUILD)/$(1)/picture.log 2>&1
 
-# Views of the placed level, one corner a session
-$(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(call layout_results,$(1))/3_6_place_repair_timing.odb $(call layout_sdc,$(1)) flow/common/abstract.tcl
+# Clock tree from the repaired placement, which the stock flow would skip
+$(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_repair_timing.odb \
+    flow/common/cts_pre.tcl flow/common/cts_post.tcl
+	cp $$< $(call layout_results,$(1))/3_place.odb
+	$(call layout_flow,$(1)) do-cts
+
+$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_pre.tcl)
+	$(call layout_flow,$(1)) do-5_1_grt
+
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl
+	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb
+	$(call layout_flow,$(1)) do-finish do-gds
+
+# Files for sign-off
+$(LAYOUT_BUILD)/$(1)/final.def: $(call layout_results,$(1))/6_final.odb
+	cp $(call layout_results,$(1))/6_final.def $$@
+	cp $(call layout_results,$(1))/6_final.gds $(LAYOUT_BUILD)/$(1)/final.gds
+
+# Views of the level as far as it has come, one corner a session: the routed
+# level with its extracted wires, else the repaired placement
+$(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(or $(wildcard $(call layout_results,$(1))/6_final.odb),$(call layout_results,$(1))/3_6_place_repair_timing.odb) \
+    $(call layout_sdc,$(1)) flow/common/abstract.tcl
 	mkdir -p $$(@D)
 	LAYOUT_LIBS="$$(if $$(filter slow,$$*),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS)) $(LAYOUT_LIBS_$(1))" \
 	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_VIEWS=$$(@D) LAYOUT_CORNER=$$* \
-	  PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  PLATFORM_DIR=$(LAYOUT_ASAP7) PORT_DRIVERS=0 \
 	  $(LAYOUT_PNR) -exit -no_splash flow/common/abstract.tcl > $$(@D)/$$*.log 2>&1 || (tail -20 $$(@D)/$$*.log; exit 1)
 
 $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib
 
+# Setup and hold of the routed level at both corners
+$(LAYOUT_BUILD)/$(1)/final_timing.txt: $(call layout_results,$(1))/6_final.odb flow/common/final_timing.tcl
+	LAYOUT_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_$(1))" LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(LAYOUT_LIBS_$(1))" \
+	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_REPORT=$$@ PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  $(LAYOUT_PNR) -exit -no_splash flow/common/final_timing.tcl > $(LAYOUT_BUILD)/$(1)/final_timing.log 2>&1 \
+	  || (tail -20 $(LAYOUT_BUILD)/$(1)/final_timing.log; exit 1)
+	head -2 $$@
+
+$(LAYOUT_BUILD)/$(1)/$(1)_route.png: $(LAYOUT_BUILD)/$(1)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS) $(LAYOUT_LEFS_$(1))" \
+	  LAYOUT_DEF=$$< LAYOUT_PNG=$$@ \
+	  $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl > $(LAYOUT_BUILD)/$(1)/picture_route.log 2>&1
+
 .PHONY: layout-$(1)-floorplan layout-$(1)-place layout-$(1)-check layout-$(1)-picture layout-$(1)-views
+.PHONY: layout-$(1)-cts layout-$(1)-grt layout-$(1)-route layout-$(1)-final
 layout-$(1)-views: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_fast.lib
+layout-$(1)-cts: $(call layout_results,$(1))/4_cts.odb
+layout-$(1)-grt: $(call layout_results,$(1))/5_1_grt.odb
+layout-$(1)-route: $(call layout_results,$(1))/5_route.odb
+layout-$(1)-final: $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/$(1)_route.png $(LAYOUT_BUILD)/$(1)/final_timing.txt
 layout-$(1)-floorplan: $(call layout_results,$(1))/2_floorplan.odb
 layout-$(1)-place: $(call layout_results,$(1))/3_6_place_repair_timing.odb
 layout-$(1)-picture: $(LAYOUT_BUILD)/$(1)/$(1)_place.png
@@ -128,11 +175,28 @@ LAYOUT_LIBS_helm_cfg := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakera
 LAYOUT_LEFS_helm_cfg := $(LAYOUT_ASAP7)/lef/fakeram_256x128.lef $(LAYOUT_ASAP7)/lef/fakeram_256x64.lef \
   $(LAYOUT_SLICE_VIEWS)/helm_slice.lef
 
-# The top's buses over the slices keep to M6 and M7 in every placement step
+# Ports keep their buffers, and the top's buses over the slices keep to M6 and
+# M7, in every placement step
+LAYOUT_HOOKS_helm_slice := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_ports.tcl
 LAYOUT_HOOKS_helm_cfg := $(foreach step,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL=$(CURDIR)/tools/layout_buses.tcl)
 
 $(eval $(call layout_level,helm_slice))
 $(eval $(call layout_level,helm_cfg))
+
+# Issue hop and slack of the placed top at A0 and B0
+LAYOUT_PERIODS := 1058.2 1017.25
+
+.PHONY: layout-helm_cfg-hop
+layout-helm_cfg-hop: $(call layout_results,helm_cfg)/3_6_place_repair_timing.odb
+	for period in $(LAYOUT_PERIODS); do \
+	  CORE_PERIOD_PS=$$period LAYOUT_STAGE=place_$$period LAYOUT_PARASITICS=placement \
+	  LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_helm_cfg)" LAYOUT_DB=$< \
+	  LAYOUT_SDC=$(call layout_sdc,helm_cfg) REPORTS_DIR=$(call layout_reports,helm_cfg) PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  $(LAYOUT_PNR) -exit -no_splash flow/helm_cfg/hop_check.tcl > $(LAYOUT_BUILD)/helm_cfg/hop_$$period.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/helm_cfg/hop_$$period.log; exit 1; }; \
+	  head -5 $(call layout_reports,helm_cfg)/issue_hop_place_$$period.txt; \
+	  cat $(call layout_reports,helm_cfg)/slack_place_$$period.txt; \
+	done
 
 .PHONY: place layout-ci
 place: layout-helm_slice-place layout-helm_cfg-place
