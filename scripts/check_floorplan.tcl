@@ -470,8 +470,8 @@ proc chain_next { net } {
         lappend found [list flop $inst $parity]
       } elseif { [$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index] } {
         lappend found [list block [list $inst $index] $parity]
-      } elseif { [regexp {^(BUF|HB|INV)} [$master getName]] } {
-        set flip [string match INV* [$master getName]]
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} [$master getName]] } {
+        set flip [regexp {^(INV|CKINV)} [$master getName]]
         foreach out [$inst getITerms] {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
             lappend queue [list [$out getNet] [expr { $parity ^ $flip }]]

@@ -55,7 +55,6 @@ set south_share 0.3539
 set ldst_share 0.5014
 set test_share 0.10
 set buffer_share 0.07
-set launch_share 0.11
 set hop_share 0.55
 
 # Port budgets at the mean clock arrival
@@ -63,8 +62,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Issue and fill buses, reset
+# The top's side of these is its register's clock to output (about 6%) and up to 900 um of M6 with a
+# repeater in every channel (about 55%). The slice keeps 25% at a capture flop near the east edge, for
+# uncertainty, the derates on its tree against the reference register at both corners, the input buffer,
+# the wire from the pin, setup, and the hold buffers that the zero minimum needs at the fast corner, which
+# cost twice as much at the slow one. The rest stays with the top, for B0 and for the routed wire.
+set capture_share 0.25
 set feed [get_ports {rst_n issue_* fill_*}]
-set_input_delay {*}$outside -max [expr {($launch_share + $hop_share) * $core_period}] $feed
+set_input_delay {*}$outside -max [expr {(1.0 - $capture_share) * $core_period}] $feed
+# fill_valid ends at the fill clock gate, which the tree reaches ahead of the registers, so its budget is
+# shorter, down to the 66% that the top's budget for these ports allows.
+set gate_share 0.09
+set_input_delay {*}$outside -max [expr {(1.0 - $capture_share - $gate_share) * $core_period}] [get_ports fill_valid]
 set_input_delay {*}$outside -min 0 $feed
 
 # Configuration words

@@ -1,23 +1,34 @@
-# Abstract and timing view of a placed level, one corner a session. The SDC's
-# set_driving_cell does nothing here, since the model would otherwise count the
-# port driver's delay into every arc.
+# Abstract and timing view of a level, one corner a session. The SDC is read
+# with PORT_DRIVERS=0, without its set_driving_cell, since the model would
+# otherwise count the port driver's delay into every arc.
 
 foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
 
-rename set_driving_cell set_driving_cell_skipped
-proc set_driving_cell { args } {
-}
+# A routed level is timed with its tree and on its extracted wires
+set routed [string match *6_final* [file tail $::env(LAYOUT_DB)]]
+set ::clock_tree_built $routed
 read_sdc $::env(LAYOUT_SDC)
-
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_place_$::env(LAYOUT_CORNER) \
-  [file join $::env(LAYOUT_VIEWS) ${design}_$::env(LAYOUT_CORNER).lib]
+set views $::env(LAYOUT_VIEWS)
+
+set stage [expr { $routed ? "route" : "place" }]
+write_timing_model -library_name ${design}_${stage}_$::env(LAYOUT_CORNER) \
+  [file join $views ${design}_$::env(LAYOUT_CORNER).lib]
 if { $::env(LAYOUT_CORNER) eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(LAYOUT_VIEWS) $design.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+  if { $routed } {
+    write_verilog -remove_cells [get_lib_cells -quiet {*/TAPCELL* */FILLER* */DECAP*}] [file join $views $design.v]
+    write_spef [file join $views $design.spef]
+  }
 }

@@ -126,12 +126,27 @@ foreach entry $order {
       set net [odb::dbNet_create $block "scan_in_${chain}_net"]
       $in_port connect $net
     }
+    # The flop nearest scan_out goes last, so that the chain ends by its port
+    lassign [port_xy $block "scan_out\[$chain\]"] out_x out_y
+    set final ""
+    foreach flop $left {
+      set distance [expr { abs([lindex $flop 1] - $out_x) + abs([lindex $flop 2] - $out_y) }]
+      if { $final eq "" || $distance < [lindex $final 1] } {
+        set final [list [lindex $flop 0] $distance]
+      }
+    }
+    set final [lindex $final 0]
+
     set position 0
     while { [llength $left] > 0 } {
       set best 0
       set best_distance -1
       set index 0
       foreach flop $left {
+        if { [lindex $flop 0] eq $final && [llength $left] > 1 } {
+          incr index
+          continue
+        }
         set distance [expr { abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y) }]
         if { $best_distance < 0 || $distance < $best_distance } {
           set best $index

@@ -68,3 +68,5 @@ dict for {name entry} $srams {
 if { [dict size $srams] != 3 } {
   utl::error FLW 553 "Expected 3 top SRAMs, found [dict size $srams]."
 }
+
+source [file join [file dirname [info script]] regions.tcl]

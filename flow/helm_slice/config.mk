@@ -42,7 +42,22 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place_post.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/place_repair_post.tcl
-export HOLD_SLACK_MARGIN             = 0
 export TNS_END_PERCENT               = 100
+
+# Clock tree from the east-edge clk pin in LVT BUFx12f, its skew held inside
+# the port window of 5% of the period. Repair waits for the port budgets to
+# follow the tree, in cts_post.tcl.
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 40
+export HOLD_SLACK_MARGIN      = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
+
+# Finish. The fakeram views have no layout, so the GDS leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*

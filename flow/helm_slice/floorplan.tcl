@@ -1,6 +1,6 @@
 # Slice outline from the netlist's area: 48% utilization at 2.4:1. The first
 # synthesis (1,158 um2 of cells beside 12,449 um2 of SRAM) gives a core of
-# 260.928 x 110.160 um (2.37:1) at 47.7%, and a die of 261.792 x 114.480 um.
+# 260.928 x 110.160 um (2.37:1) at 47.7%.
 
 set target_utilization 0.48
 set aspect_ratio 2.4
@@ -76,6 +76,7 @@ for { set step -2 } { $step <= 2 } { incr step } {
   }
 }
 lassign $best miss core_width core_height
+
 set column_pitch [expr { $core_width / $columns }]
 set strip [expr { $core_height - 2 * $macro_height - $halo }]
 set channel [expr { $column_pitch - $macro_width - $halo }]

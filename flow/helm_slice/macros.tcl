@@ -29,3 +29,5 @@ foreach inst [$block getInsts] {
 if { $placed != 8 } {
   utl::error FLW 511 "Expected 8 SRAMs, found $placed."
 }
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,0 +1,17 @@
+# After the tree: port budgets against the built tree, then setup and hold
+# repair at both corners
+
+# The SDC again, now that the port budgets can follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] slack.tcl]
+report_slow_slack cts
+report_clock_skew > $::env(REPORTS_DIR)/clock_skew_cts.txt
+report_clock_latency > $::env(REPORTS_DIR)/clock_latency_cts.txt
