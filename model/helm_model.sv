@@ -24,7 +24,8 @@ package helm_model_pkg;
   localparam int FIFO_BACKLOG = 540;
   localparam int COMMIT_WINDOW = 170;
   localparam int FAIL_WINDOW = 8;
-  localparam int ERROR_STOP = 3;
+  localparam int DROP_SETTLE = 12;
+  localparam int RESET_ACCESS_CYCLES = 5;
   localparam int RESET_OUT_MAX = 16;
   localparam int FIRST_ADDRESS_WAIT = 40;
   localparam int LOADER_STALL = 400;
@@ -298,6 +299,7 @@ package helm_model_pkg;
     bit          data_complete;
     bit          bankless_data;
     longint      created;
+    longint      begin_hi;
     longint      assigned;
     longint      last_beat;
     longint      grace_until;
@@ -352,6 +354,7 @@ package helm_model_pkg;
     logic [63:0] descriptor_alt[256];
     bit          descriptor_either[256];
     bit          commit_applied[256];
+    logic [63:0] commit_value[256];
     logic [31:0] staging;
 
     // Core registers
@@ -362,6 +365,8 @@ package helm_model_pkg;
     helm_timeline kernels_history;
     helm_timeline loads_history;
     logic [31:0]  error_value;
+    logic [31:0]  error_unsure;
+    longint       error_set_latest[3];
     logic [31:0]  kernels_count;
     logic [31:0]  loads_count;
     logic [31:0]  displayed_count;
@@ -375,6 +380,7 @@ package helm_model_pkg;
     helm_run_t     run;
     bit            run_live;
     longint        last_done_cycle;
+    bit            previous_done_valid;
     logic [4095:0] last_word;
     bit            last_word_known;
     logic [4095:0] context_cache[logic [30:0]];
@@ -417,6 +423,8 @@ package helm_model_pkg;
     int          bursts_seen;
     int          beats_seen;
     int          beat_errors_seen;
+    int          stray_beats_seen;
+    int          held_at_error;
 
     // Resets
     int     core_state;
@@ -425,6 +433,8 @@ package helm_model_pkg;
     longint reset_out;
     bit     rready_up;
     bit     out_late_reported;
+    // Four edges include the two of the reset synchronizer, which test mode bypasses
+    int     reset_out_min;
 
     // Load/store pass-through
     logic [1023:0] ldst_ring[4];
@@ -442,9 +452,13 @@ package helm_model_pkg;
     int      runs_started;
     longint  stat_contexts;
     longint  stat_span;
+    longint  stat_gap;
+    longint  last_run_display;
     int      loads_completed;
     int      loads_failed;
     int      loads_abandoned;
+    int      prefetches_dropped;
+    longint  last_drop_cycle;
 
     function new(logic [31:0] seed_value, int bank_count);
       seed = seed_value;
@@ -467,6 +481,7 @@ package helm_model_pkg;
       loads_history = new();
       next_job_id = 1;
       core_state = CORE_RESET;
+      reset_out_min = 4;
       reset_fall = 0;
       reset_rise = NEVER;
       reset_out = NEVER;
@@ -474,9 +489,13 @@ package helm_model_pkg;
       runs_started = 0;
       stat_contexts = 0;
       stat_span = 0;
+      stat_gap = 0;
+      last_run_display = -1;
       loads_completed = 0;
       loads_failed = 0;
       loads_abandoned = 0;
+      prefetches_dropped = 0;
+      last_drop_cycle = -100;
       last_word_known = 0;
       reset_core_state(0);
     endfunction
@@ -502,11 +521,14 @@ package helm_model_pkg;
         tags[b].descriptor = 0;
         tags[b].ready_lo = 0;
         tags[b].ready_hi = 0;
-        tag_history[b].reset_to(0, 32'h03ff_ffff, at);
+        tag_history[b].reset_to(0, 32'hffff_ffff, at);
       end
       ctrl_history.reset_to(0, 32'hffff_ffff, at);
       error_value = 0;
-      error_history.reset_to(0, 32'h000f_ff07, at);
+      error_unsure = 0;
+      foreach (error_set_latest[i])
+        error_set_latest[i] = -100;
+      error_history.reset_to(0, 32'hffff_ffff, at);
       kernels_count = 0;
       kernels_history.reset_to(0, 32'hffff_ffff, at);
       loads_count = 0;
@@ -519,6 +541,7 @@ package helm_model_pkg;
         issue_ring[i].valid = 0;
       run_live = 0;
       last_done_cycle = -100;
+      previous_done_valid = 0;
       done_queue.delete();
       start_state = START_NONE;
       command_full = 0;
@@ -541,13 +564,13 @@ package helm_model_pkg;
       return int'(tags[b].descriptor[37:32]) + 1;
     endfunction
 
-    function logic [31:0] tag_encoding(int b, bit clamped);
+    function logic [31:0] tag_encoding(int b);
       logic [31:0] v;
       logic [63:0] d;
       int exit_stage;
       d = tags[b].descriptor;
       exit_stage = int'(d[45:42]);
-      if (clamped && exit_stage > int'(d[41:38]))
+      if (exit_stage > int'(d[41:38]))
         exit_stage = int'(d[41:38]);
       v = 0;
       v[7:0] = 8'(tags[b].kernel);
@@ -560,9 +583,15 @@ package helm_model_pkg;
     endfunction
 
     function void tag_changed(int b, longint earliest, longint latest);
-      logic [31:0] m;
-      m = (tags[b].state == TAG_EMPTY) ? 32'h0000_0700 : 32'h03ff_ffff;
-      tag_history[b].change(tag_encoding(b, 0), tag_encoding(b, 1), m, earliest, latest);
+      tag_history[b].change(tag_encoding(b), tag_encoding(b), 32'hffff_ffff, earliest, latest);
+    endfunction
+
+    // A commit of kernel 0 meets the tags as reset left them, empty with kernel 0: whether such a tag
+    // holds kernel 0 and turns stale is left open
+    function void tag_changed_either(int b, longint earliest, longint latest);
+      logic [31:0] v;
+      v = tag_encoding(b);
+      tag_history[b].change(v, v | 32'h0000_0800, 32'hffff_ffff, earliest, latest);
     endfunction
 
     function void set_tag(int b, int state, longint earliest, longint latest);
@@ -628,7 +657,7 @@ package helm_model_pkg;
 
     // A failed or abandoned load may hold the loader until its last beat has drained
     function bit loader_free();
-      return active_job() < 0 && !dead_outstanding();
+      return active_job() < 0 && !dead_outstanding() && !(previous_arvalid === 1'b1 && previous_arready !== 1'b1);
     endfunction
 
     function logic [39:0] next_burst_address(int j);
@@ -637,7 +666,7 @@ package helm_model_pkg;
       return {context_address, 1'(jobs[j].sent % 2), 8'h00};
     endfunction
 
-    function int new_job(int kernel, bit for_start, int bank, longint created);
+    function int new_job(int kernel, bit for_start, int bank, longint created, longint begin_hi);
       helm_job_t j;
       j.id = next_job_id++;
       j.kernel = kernel;
@@ -650,6 +679,7 @@ package helm_model_pkg;
       j.data_complete = 0;
       j.bankless_data = 0;
       j.created = created;
+      j.begin_hi = begin_hi;
       j.assigned = (bank >= 0) ? created : NEVER;
       j.last_beat = NEVER;
       j.grace_until = NEVER;
@@ -669,6 +699,8 @@ package helm_model_pkg;
     endfunction
 
     function void abandon_job(int j, longint grace);
+      if (jobs[j].bank < 0)
+        check_drop_race("a bankless load was abandoned");
       jobs[j].state = JOB_ABANDONED;
       jobs[j].grace_until = grace;
       loads_abandoned++;
@@ -682,7 +714,22 @@ package helm_model_pkg;
     function void set_error_bits(logic [31:0] set_mask, logic [31:0] field_mask, logic [31:0] field_value,
                                  longint earliest, longint latest);
       error_value = (error_value & ~field_mask) | field_value | set_mask;
-      error_history.change(error_value, error_value, 32'h000f_ff07, earliest, latest);
+      error_unsure = error_unsure & ~set_mask;
+      for (int i = 0; i < 3; i++)
+        if (set_mask[i])
+          error_set_latest[i] = latest;
+      error_history.change(error_value, error_value, ~error_unsure, earliest, latest);
+    endfunction
+
+    // A write of 1 clears a flag unless an event sets it in the same cycle. The cycle of the clear is not
+    // seen, so a flag set by an event that may come after it is unknown until its next event or clear.
+    function void clear_error_bits(logic [2:0] clear, longint t0, longint t1);
+      for (int i = 0; i < 3; i++)
+        if (clear[i]) begin
+          error_value[i] = 1'b0;
+          error_unsure[i] = (error_set_latest[i] >= t0 - 2);
+        end
+      error_history.change(error_value, error_value, ~error_unsure, t0, t1 + 2);
     endfunction
 
     function void count_kernel(longint earliest, longint latest);
@@ -798,6 +845,8 @@ package helm_model_pkg;
       start_state = START_NONE;
       last_first_display = now;
       last_start_latency = now - run.accepted;
+      if (last_run_display >= 0)
+        stat_gap = later(stat_gap, now - last_run_display - 1);
       runs_started++;
       note($sformatf("kernel %0d first context, latency %0d", run.kernel, last_start_latency));
     endfunction
@@ -811,7 +860,6 @@ package helm_model_pkg;
       expect_done(done_cycle, done_cycle, run.aborted ? DONE_ABORT : DONE_EXIT, run.kernel, 1);
       count_kernel(now + 1, done_cycle + 3);
       if (tags[b].stale) begin
-        tags[b].stale = 0;
         set_tag(b, TAG_EMPTY, now + 1, done_cycle + 3);
       end else begin
         set_tag(b, TAG_LOADED, now + 1, done_cycle + 3);
@@ -855,10 +903,16 @@ package helm_model_pkg;
       end
     endfunction
 
+    // The failing beat was taken at this edge. An address that rose by the same edge counts as already
+    // presented and is still sent, nothing later is.
     function void job_fail(int j);
       int b;
+      if (jobs[j].bank < 0)
+        check_drop_race("a bankless load failed");
+      if (previous_arvalid === 1'b1 && previous_arready !== 1'b1)
+        held_at_error++;
       jobs[j].state = JOB_FAILED;
-      jobs[j].grace_until = now + ERROR_STOP;
+      jobs[j].grace_until = now + 1;
       loads_failed++;
       loader_free_lo = now;
       loader_free_hi = now + FAIL_WINDOW;
@@ -868,15 +922,7 @@ package helm_model_pkg;
         tags[b].stale = 0;
         set_tag(b, TAG_FAILED, now, now + FAIL_WINDOW);
       end
-      if (b >= 0) begin
-        set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, now, now + FAIL_WINDOW);
-      end else begin
-        // A prefetch without a bank has no tag to fail; whether ERROR records it is left open
-        logic [31:0] previous;
-        previous = error_value;
-        error_value = (error_value & ~32'h0000_ff00) | 32'h1 | {16'h0, 8'(jobs[j].kernel), 8'h0};
-        error_history.change(error_value, previous, 32'h000f_ff07, now, now + FAIL_WINDOW);
-      end
+      set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, now, now + FAIL_WINDOW);
       if ((start_state == START_WAIT_LOAD && start_job == jobs[j].id)) begin
         expect_done(now, now + FAIL_WINDOW, DONE_LOAD_ERROR, jobs[j].kernel, 0);
         count_kernel(now, now + FAIL_WINDOW + 3);
@@ -899,6 +945,7 @@ package helm_model_pkg;
     endfunction
 
     function void give_bank(int j, int b, longint earliest, longint latest);
+      check_drop_race("a bankless load got a bank");
       jobs[j].bank = b;
       jobs[j].assigned = now;
       if (jobs[j].sent > 0)
@@ -922,14 +969,51 @@ package helm_model_pkg;
       return 0;
     endfunction
 
+    // A prefetch that needs a load waits behind a start that waits for the loader, and behind a load
+    // with a bank. Behind a load without one it is dropped.
     function bit prefetch_blocked_certainly();
       int j;
       if (resident_bank(command_kernel) >= 0)
         return 0;
+      if (start_state == START_WAIT_LOADER)
+        return 1;
       j = active_job();
-      if (j < 0)
+      if (j < 0 || jobs[j].bank < 0)
         return 0;
-      return jobs[j].bank < 0 || !jobs[j].data_complete;
+      return !jobs[j].data_complete;
+    endfunction
+
+    function int bankless_job();
+      int j;
+      j = active_job();
+      return (j >= 0 && jobs[j].bank < 0) ? j : -1;
+    endfunction
+
+    // The loader learns that its job has no bank a few cycles after taking it, and only then can a
+    // prefetch behind it be dropped
+    function void drop_prefetch(int j);
+      command_full = 0;
+      ready_deadline = later(command_accepted + 1, jobs[j].created + DROP_SETTLE) + 3;
+      last_drop_cycle = later(command_accepted, jobs[j].created + DROP_SETTLE);
+      prefetches_dropped++;
+      note($sformatf("prefetch of kernel %0d dropped behind the bankless load of kernel %0d", command_kernel,
+                     jobs[j].kernel));
+    endfunction
+
+    // A bankless load that gets a bank, fails or is abandoned while a prefetch behind it is dropped
+    // leaves the outcome to the cycle, which the bench cannot see
+    function void check_drop_race(string what);
+      if (now <= last_drop_cycle + 4)
+        fail($sformatf("testbench: %s while a prefetch was being dropped", what));
+    endfunction
+
+    function void take_prefetch_command(bit waited);
+      int j;
+      j = bankless_job();
+      if (resident_bank(command_kernel) < 0 && j >= 0 && start_state != START_WAIT_LOADER)
+        drop_prefetch(j);
+      else
+        take_prefetch(waited);
     endfunction
 
     function bit can_take_start();
@@ -989,11 +1073,8 @@ package helm_model_pkg;
         return;
       end
       if (failed_bank(k) >= 0) begin
-        logic [31:0] with_load_error;
         expect_done(take_lo, take_hi + FAIL_WINDOW, DONE_LOAD_ERROR, k, 0);
         count_kernel(take_lo, take_hi + FAIL_WINDOW + 3);
-        with_load_error = (error_value & ~32'h0000_ff00) | 32'h1 | {16'h0, 8'(k), 8'h0};
-        error_history.change(error_value, with_load_error, 32'h000f_ff07, take_lo, take_hi + FAIL_WINDOW);
         return;
       end
       j = active_job();
@@ -1042,7 +1123,7 @@ package helm_model_pkg;
         start_state = START_NONE;
         return;
       end
-      start_job = new_job(k, 1, b, take_lo);
+      start_job = new_job(k, 1, b, take_lo, take_hi + 4);
       start_state = START_WAIT_LOAD;
     endfunction
 
@@ -1072,12 +1153,11 @@ package helm_model_pkg;
       if (!descriptor_known[k])
         fail($sformatf("testbench: prefetch of kernel %0d whose descriptor was never written", k));
       if (descriptor[k][63] !== 1'b1) begin
-        // Whether a prefetch of an invalid descriptor sets ERROR[2] is left open
-        error_history.change(error_value, error_value | 32'h4, 32'h000f_ff07, lo, hi + FAIL_WINDOW);
+        set_error_bits(32'h4, 0, 0, lo, hi + FAIL_WINDOW);
         return;
       end
       b = choose_bank(k, 0);
-      void'(new_job(k, 0, b, lo));
+      void'(new_job(k, 0, b, lo, hi + 4));
     endfunction
 
     function void service();
@@ -1093,12 +1173,14 @@ package helm_model_pkg;
         if (can_take_start())
           take_start(0);
       end else begin
-        if (resident_bank(command_kernel) >= 0) begin
+        if (resident_bank(command_kernel) >= 0)
           take_prefetch(0);
-        end else begin
-          if (loader_free())
-            take_prefetch(command_accepted < loader_free_hi);
-        end
+        else if (start_state == START_WAIT_LOADER)
+          return;
+        else if (loader_free())
+          take_prefetch(command_accepted < loader_free_hi);
+        else if (bankless_job() >= 0)
+          drop_prefetch(bankless_job());
       end
     endfunction
 
@@ -1148,9 +1230,6 @@ package helm_model_pkg;
         fail($sformatf("AR len %0d size %0d burst %0d", pins.arlen, pins.arsize, pins.arburst));
       matched = -1;
       cj = active_job();
-      // Which ID a load uses when CTRL changes under it is left open: any value since it began is taken
-      if (!ctrl_history.allows({28'h0, pins.arid}, (cj >= 0) ? jobs[cj].created - 4 : now, now) || ^pins.arid === 1'bx)
-        fail($sformatf("AR id %h, CTRL.axi_id is %h", pins.arid, ctrl_history.current() & 32'hf));
       if (cj >= 0 && jobs[cj].sent < 2 * (int'(jobs[cj].descriptor[37:32]) + 1) &&
           next_burst_address(cj) === pins.araddr)
         matched = cj;
@@ -1169,6 +1248,11 @@ package helm_model_pkg;
           fail($sformatf("AR address %h with no load due", pins.araddr));
         return;
       end
+      // The ID is CTRL.axi_id as it was when the load began
+      if (!ctrl_history.allows({28'h0, pins.arid}, jobs[matched].created - 2, jobs[matched].begin_hi) ||
+          ^pins.arid === 1'bx)
+        fail($sformatf("AR id %h for kernel %0d, CTRL.axi_id when its load began is%s", pins.arid,
+                       jobs[matched].kernel, ctrl_history.describe(jobs[matched].created - 2, jobs[matched].begin_hi)));
       if (jobs[matched].sent == 0)
         foreach (outstanding[i])
           if (outstanding[i].job != jobs[matched].id) begin
@@ -1199,7 +1283,15 @@ package helm_model_pkg;
         return;
       beats_seen++;
       if (outstanding.size() == 0) begin
-        fail("R beat with no burst outstanding");
+        // A beat with no burst outstanding fails the load that has sent addresses
+        j = active_job();
+        if (j < 0 || jobs[j].sent == 0) begin
+          fail("R beat with no burst outstanding and no load sending");
+          return;
+        end
+        beat_errors_seen++;
+        stray_beats_seen++;
+        job_fail(j);
         return;
       end
       b = outstanding[0];
@@ -1300,6 +1392,9 @@ package helm_model_pkg;
         fail("vliw_done_valid unknown");
         return;
       end
+      if (pins.done_valid === 1'b1 && previous_done_valid)
+        fail("vliw_done_valid high in two adjacent cycles");
+      previous_done_valid = (pins.done_valid === 1'b1);
       if (pins.done_valid === 1'b1) begin
         if (done_queue.size() == 0 || now < done_queue[0].lo) begin
           fail($sformatf("vliw_done_valid with status %0d not expected", pins.done_status));
@@ -1318,6 +1413,7 @@ package helm_model_pkg;
         if (done_queue[0].is_run) begin
           stat_contexts += run.contexts;
           stat_span += run.last_display - run.first_display + 1;
+          last_run_display = run.last_display;
           if (run.last_display != now - 1)
             fail("done pulse not in the first cycle after the last context");
         end
@@ -1352,7 +1448,7 @@ package helm_model_pkg;
             if (!start_blocked_certainly())
               take_start(1);
           end else if (!prefetch_blocked_certainly()) begin
-            take_prefetch(1);
+            take_prefetch_command(1);
           end
         end
         command_full = 1;
@@ -1445,13 +1541,18 @@ package helm_model_pkg;
       displayed_ring[slot] = displayed_count;
       may0 = 3'b111;
       may1 = 3'b111;
-      if (run_live && issue_at(now).valid && now > run.first_display - 2)
+
+      // kernel running: from the take of a start to its done pulse
+      if (run_live || (start_state != START_NONE && now > take_hi + 1) ||
+          (done_queue.size() > 0 && now < done_queue[0].lo && now > take_hi + 1))
         may0[0] = 0;
       if (!run_live && start_state == START_NONE && done_queue.size() == 0 &&
-          !(command_full && command_op == OP_START) && now > last_done_cycle + 3)
+          !(command_full && command_op == OP_START) && now > last_done_cycle)
         may1[0] = 0;
+
+      // loader busy: a job held or waiting to begin, or a drain
       j = active_job();
-      if (j >= 0 && jobs[j].sent > 0 && !jobs[j].data_complete && now > jobs[j].created + 3)
+      if ((j >= 0 && now > jobs[j].created + 3) || outstanding.size() > 0)
         may0[1] = 0;
       if (j < 0 && outstanding.size() == 0 && now > loader_free_hi + 6 && start_state != START_WAIT_LOADER &&
           !(command_full && command_op == OP_PREFETCH))
@@ -1501,9 +1602,9 @@ package helm_model_pkg;
         reset_rise = now;
       end
       if (core_state == CORE_RELEASING) begin
-        if (p.cmd_valid === 1'b1 && p.cmd_ready === 1'b1 && now < reset_rise + 4)
+        if (p.cmd_valid === 1'b1 && p.cmd_ready === 1'b1 && now < reset_rise + reset_out_min)
           fail("command accepted before the core is out of reset");
-        if (now < reset_rise + 4) begin
+        if (now < reset_rise + reset_out_min) begin
           check_reset_outputs();
           if (p.cmd_ready !== 1'b0)
             fail("vliw_cmd_ready high before the core is out of reset");
@@ -1525,7 +1626,11 @@ package helm_model_pkg;
         reset_out = now;
         ldst_valid_from = now + 3;
         reset_core_state(now);
-        last_word_known = 0;
+
+        // The enables came out of reset at 0, and the word holds until the first context
+        check_reset_outputs();
+        last_word = p.cfg_word;
+        last_word_known = 1;
         note("core out of reset");
       end
 
@@ -1616,31 +1721,33 @@ package helm_model_pkg;
       staging = 0;
     endfunction
 
-    function bit reset_overlaps(longint t0, longint t1);
-      if (core_state != CORE_RUN)
-        return 1;
-      return t0 <= reset_out && t1 >= reset_fall;
+    // Core resets seen from an APB access that began at t0 and ended at t1
+    function bit reset_during(longint t0, longint t1);
+      return reset_fall > t0 && reset_fall <= t1;
     endfunction
 
-    function bit reset_covers(longint t0, longint t1);
-      if (core_state == CORE_RESET)
-        return t0 >= reset_fall + 2;
-      return t0 >= reset_fall + 2 && t1 < reset_rise + 2;
+    function bit began_in_reset(longint t0);
+      return t0 >= reset_fall && (core_state != CORE_RUN || t0 < reset_out);
     endfunction
 
     // A DESC_HI write begins: it lands somewhere before its completion
     function void commit_begin(int d, logic [31:0] high, longint t0);
-      logic [63:0] value;
-      value = {high, staging};
+      commit_value[d] = {high, staging};
       commit_applied[d] = 0;
       if (core_state != CORE_RUN)
         return;
       commit_applied[d] = 1;
+      commit_apply(d, t0);
+    endfunction
+
+    function void commit_apply(int d, longint t0);
       descriptor_alt[d] = descriptor[d];
-      descriptor[d] = value;
+      descriptor[d] = commit_value[d];
       descriptor_known[d] = 1;
       for (int b = 0; b < banks; b++)
-        if (tags[b].kernel == d && tags[b].state != TAG_EMPTY) begin
+        if (tags[b].kernel == d && tags[b].state == TAG_EMPTY && !tags[b].stale) begin
+          tag_changed_either(b, t0, t0 + COMMIT_WINDOW);
+        end else if (tags[b].kernel == d && tags[b].state != TAG_EMPTY) begin
           if (tags[b].state == TAG_RUNNING) begin
             tags[b].stale = 1;
             tag_changed(b, t0, t0 + COMMIT_WINDOW);
@@ -1657,6 +1764,7 @@ package helm_model_pkg;
                 end
               end
             end
+            tags[b].stale = 1;
             set_tag(b, TAG_EMPTY, t0, t0 + COMMIT_WINDOW);
           end
         end
@@ -1669,19 +1777,13 @@ package helm_model_pkg;
       assign_bankless(t0, t0 + COMMIT_WINDOW);
     endfunction
 
-    function void commit_end(int d, logic [31:0] high, logic error, longint t0, longint t1, bit aborted);
-      if (reset_covers(t0, t1)) begin
-        if (error !== 1'b1)
-          fail($sformatf("DESC_HI write of descriptor %0d in core reset completed without PSLVERR", d));
-        return;
-      end
-      if (aborted || reset_overlaps(t0, t1)) begin
-        descriptor_either[d] = 1;
-        if (!commit_applied[d]) begin
-          descriptor_alt[d] = descriptor[d];
-          descriptor[d] = {high, staging};
-          descriptor_known[d] = 1;
-        end
+    // A write cut by either reset may or may not land
+    function void commit_either(int d);
+      descriptor_either[d] = 1;
+      if (!commit_applied[d]) begin
+        descriptor_alt[d] = descriptor[d];
+        descriptor[d] = commit_value[d];
+        descriptor_known[d] = 1;
       end
     endfunction
 
@@ -1720,13 +1822,13 @@ package helm_model_pkg;
       kind = decode(address, index);
       if (aborted) begin
         if (write && kind == 1)
-          commit_end(index, wdata, error, t0, t1, 1);
+          commit_either(index);
         return;
       end
       apb_domain = (kind == 10) || (kind == 9) || (kind == 0 && write);
       if (apb_domain && cycles != 1)
         fail($sformatf("APB %s of %h took %0d access cycles, expected 1", write ? "write" : "read", address, cycles));
-      if (!apb_domain && cycles < 2 && !reset_overlaps(t0, t1))
+      if (!apb_domain && cycles < 2)
         fail($sformatf("APB %s of core register %h answered in its first access cycle", write ? "write" : "read",
                        address));
       if (kind == 10) begin
@@ -1744,31 +1846,42 @@ package helm_model_pkg;
         return;
       end
 
-      // core domain
-      if (reset_covers(t0, t1)) begin
-        if (error !== 1'b1)
+      // Core domain. An access that meets the start of a core reset may end either way. One that finds
+      // the core in reset ends with PSLVERR after at most 4 waiting cycles, or completes if the core
+      // came out meanwhile. One begun after vliw_cmd_ready rose completes normally.
+      if (reset_during(t0, t1)) begin
+        if (write && kind == 1)
+          commit_either(index);
+        return;
+      end
+      if (began_in_reset(t0)) begin
+        if (error === 1'b1) begin
+          if (cycles > RESET_ACCESS_CYCLES)
+            fail($sformatf("APB %s of %h in core reset took %0d access cycles before PSLVERR, at most %0d",
+                           write ? "write" : "read", address, cycles, RESET_ACCESS_CYCLES));
+          return;
+        end
+        if (core_state != CORE_RUN || reset_out > t1) begin
           fail($sformatf("APB access to core register %h in core reset without PSLVERR", address));
+          return;
+        end
+        if (write && kind == 1 && !commit_applied[index]) begin
+          commit_applied[index] = 1;
+          commit_apply(index, reset_out);
+        end
+      end else if (error !== 1'b0) begin
+        fail($sformatf("APB %s of %h with PSLVERR%s", write ? "write" : "read", address,
+                       (reset_out != NEVER && t0 >= reset_out && t0 < reset_out + 400) ?
+                       ", begun after vliw_cmd_ready rose" : ""));
         return;
       end
-      if (write && kind == 1) begin
-        commit_end(index, wdata, error, t0, t1, 0);
-        if (!reset_overlaps(t0, t1) && error !== 1'b0)
-          fail($sformatf("DESC_HI write of descriptor %0d with PSLVERR", index));
+      if (write && kind == 1)
         return;
-      end
-      if (reset_overlaps(t0, t1))
-        return;
-      if (error !== 1'b0) begin
-        fail($sformatf("APB %s of %h with PSLVERR", write ? "write" : "read", address));
-        return;
-      end
       if (write) begin
         if (kind == 2)
           ctrl_history.change({28'h0, wdata[3:0]}, {28'h0, wdata[3:0]}, 32'hffff_ffff, t0, t1 + 2);
-        if (kind == 4) begin
-          error_value = error_value & ~(wdata & 32'h7);
-          error_history.change(error_value, error_value, 32'h000f_ff07, t0, t1 + 2);
-        end
+        if (kind == 4)
+          clear_error_bits(wdata[2:0], t0, t1);
         return;
       end
       case (kind)
@@ -1838,6 +1951,8 @@ package helm_model_pkg;
             if (!ok)
               fail($sformatf("STATUS[%0d] reads %b", b, d.observed[b]));
           end
+          if (d.observed[31:3] !== 29'h0)
+            fail($sformatf("STATUS reads %h, bits 31:3 must be 0", d.observed));
         end
       end
     endfunction

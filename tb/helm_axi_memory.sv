@@ -14,6 +14,8 @@ module helm_axi_memory
   input  logic [39:0]  error_address,
   input  logic [3:0]   error_beat,
   input  logic [2:0]   error_kind,
+  input  logic         address_block,
+  input  logic         stray_beat,
   output int           errors_injected,
   output int           bursts_accepted,
   input  logic         axi_arvalid,
@@ -46,6 +48,10 @@ module helm_axi_memory
   logic [63:0]  garbage;
   logic         armed;
   logic         previous_enable;
+  logic         stray_armed;
+  logic         previous_stray;
+  logic         stray_now;
+  logic [3:0]   last_id;
 
   initial begin
     axi_arready = 0;
@@ -60,6 +66,9 @@ module helm_axi_memory
     cycle = 0;
     armed = 0;
     previous_enable = 0;
+    stray_armed = 0;
+    previous_stray = 0;
+    last_id = 0;
     #0.01;
     noise = new({seed, 32'h5eed_a11});
   end
@@ -77,12 +86,13 @@ module helm_axi_memory
       next_rvalid = 0;
     end else begin
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        last_id = axi_arid;
         queue_address.push_back(axi_araddr);
         queue_id.push_back(axi_arid);
         queue_ready.push_back(cycle + LATENCY - 1);
         bursts_accepted++;
       end
-      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && !stray_now) begin
         beat++;
         if (beat == 16) begin
           beat = 0;
@@ -95,7 +105,19 @@ module helm_axi_memory
         next_rvalid = 1;
       else
         next_rvalid = queue_address.size() > 0 && queue_ready[0] <= cycle && !(stall_enable && noise.chance(30));
-      next_arready = queue_address.size() < DEPTH && !(stall_enable && noise.chance(45));
+      next_arready = queue_address.size() < DEPTH && !(stall_enable && noise.chance(45)) && address_block !== 1'b1;
+    end
+
+    // Each rise of stray_beat arms one beat that belongs to no burst, sent once nothing is due
+    if (stray_beat === 1'b1 && !previous_stray)
+      stray_armed = 1;
+    previous_stray = (stray_beat === 1'b1);
+    stray_now = 0;
+    if (stray_armed && rst_n === 1'b1 && !next_rvalid && queue_address.size() == 0 && axi_rvalid !== 1'b1) begin
+      stray_armed = 0;
+      stray_now = 1;
+      next_rvalid = 1;
+      errors_injected++;
     end
 
     // Each rise of error_enable arms one injection
@@ -109,6 +131,11 @@ module helm_axi_memory
       next_rresp = axi_rresp;
       next_rlast = axi_rlast;
       next_rid = axi_rid;
+    end else if (stray_now) begin
+      next_rdata = {2{garbage}};
+      next_rresp = 2'b00;
+      next_rlast = 1'b0;
+      next_rid = last_id;
     end else if (next_rvalid) begin
       logic [39:0] address;
       address = queue_address[0] + 40'(16 * beat);

@@ -96,17 +96,17 @@ package helm_bench_pkg;
       starts_issued++;
     endtask
 
-    // The bank of a prefetch is chosen only after its descriptor read, so a start
-    // of the same kernel right behind it could meet either tag state: give it time.
+    // A prefetch chooses its bank a few cycles after it is taken, out of the bench's sight, so the next
+    // command waits until the choice is made
     task prefetch(int kernel);
       command(OP_PREFETCH, kernel);
       tick(12);
     endtask
 
     // Every start issued so far has had its done pulse
-    task wait_done();
+    task wait_done(int cycles = WAIT_LIMIT);
       longint limit;
-      limit = model.now + WAIT_LIMIT;
+      limit = model.now + cycles;
       while (model.done_seen < starts_issued && model.now < limit && !finished)
         tick();
       if (model.done_seen < starts_issued)
@@ -173,16 +173,20 @@ package helm_bench_pkg;
 
     // APB master
 
+    // A chained access starts its setup phase in the cycle after the previous one completed, which held
+    // apb_psel high
     task apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                              output logic error);
-        longint t0;
+                    output logic error, input bit chained = 0, input bit hold = 0);
+      longint t0;
       int     cycles;
       bit     aborted;
       int     kind;
       int     index;
       logic [31:0] r;
-      @(posedge vif.apb_clk);
-      #(DRIVE);
+      if (!chained) begin
+        @(posedge vif.apb_clk);
+        #(DRIVE);
+      end
       vif.apb_psel = 1;
       vif.apb_penable = 0;
       vif.apb_pwrite = write;
@@ -216,7 +220,7 @@ package helm_bench_pkg;
       error = vif.apb_pslverr;
       #(DRIVE);
       r = rng.word();
-      vif.apb_psel = 0;
+      vif.apb_psel = hold;
       vif.apb_penable = 0;
       vif.apb_pwrite = r[0];
       vif.apb_paddr = r[27:16];
@@ -331,6 +335,7 @@ package helm_bench_pkg;
 
     // Starts that hit and miss, II 1, 2, 5, 17 and 64, one to sixteen stages
     task test_normal();
+      logic [31:0] data;
       exit_noise = 1;
       status_noise = 1;
       define_kernel(10, 1, 1, 0);
@@ -362,17 +367,31 @@ package helm_bench_pkg;
       start(13);
       wait_done();
 
-      // invalid descriptor, as a start and as a prefetch
+      // invalid descriptor, as a start and as a prefetch, each setting ERROR[2]
       start(15);
       wait_done();
       scenario(model.last_done_status == DONE_INVALID, "start of an invalid descriptor");
+      apb_read(12'h808, data);
+      scenario(data[2], "ERROR[2] after a start of an invalid descriptor");
+      apb_write(12'h808, 32'h4);
       prefetch(15);
       tick(40);
+      apb_read(12'h808, data);
+      scenario(data[2], "ERROR[2] after a prefetch of an invalid descriptor");
 
-      // exit stage above the stage count is clamped
+      // a start of an invalid descriptor queued behind a running kernel
+      plan_exit(1, 3);
+      start(11);
+      start(15);
+      wait_done();
+      scenario(model.last_done_status == DONE_INVALID, "invalid start behind a kernel");
+
+      // exit stage above the stage count is clamped, in the loop and in TAG
       plan_exit(2, 4);
       start(14);
       wait_done();
+      for (int b = 0; b < banks; b++)
+        apb_peek(12'(12'h810 + 4 * b));
 
       plan_exit(16, 6);
       start(16);
@@ -393,6 +412,21 @@ package helm_bench_pkg;
       start(13);
       wait_done();
       scenario(model.last_start_latency == 6, "start right after a done pulse");
+
+      // Bases whose contexts cross a 64 KB, a 16 MB and a 4 GB boundary, so every byte of the burst
+      // address carries once, and a kernel at the top of the address space
+      write_descriptor(17, make_descriptor(31'h0012_3478, 16, 2, 1, 1, 18'h0));
+      write_descriptor(18, make_descriptor(31'h0056_7ff4, 20, 3, 1, 1, 18'h2_0000));
+      write_descriptor(19, make_descriptor(31'h017f_fff8, 24, 1, 0, 1, 18'h1_5555));
+      write_descriptor(9, make_descriptor(31'h7fff_ffc0, 64, 2, 1, 1, 18'h0_aaaa));
+      for (int k = 17; k < 20; k++) begin
+        plan_exit(k, 1);
+        start(k);
+        wait_done();
+      end
+      plan_exit(63, 1);
+      start(9);
+      wait_done();
 
       // registers, then clear the invalid-descriptor flag
       read_all_registers();
@@ -557,12 +591,20 @@ package helm_bench_pkg;
 
     // Prefetches behind and between kernels, with and without a free bank
     task test_prefetch();
+      int fillers[$];
+      int count;
       exit_noise = 1;
       define_kernel(20, 64, 2, 1);
       define_kernel(21, 8, 2, 0);
       define_kernel(22, 64, 2, 1);
       define_kernel(23, 4, 1, 0);
       define_kernel(24, 12, 3, 1);
+      define_kernel(26, 3, 1, 0);
+      define_kernel(27, 64, 3, 2);
+      for (int b = 1; b < banks - 1; b++) begin
+        fillers.push_back(27 + b);
+        define_kernel(27 + b, 5, 2, 1);
+      end
 
       // a prefetch leaves its bank pending, a second one changes nothing
       prefetch(21);
@@ -582,69 +624,109 @@ package helm_bench_pkg;
       tick(20);
       expect_tag(0, TAG_PENDING, 21);
 
-      // with bank 0 pending and bank 1 running, a prefetch has no bank and fills only the FIFO
+      // every bank pending but the last, which runs: a prefetch has no bank and fills only the FIFO
       clear_array();
+      foreach (fillers[i]) begin
+        prefetch(fillers[i]);
+        wait_tag(i + 1, TAG_PENDING, fillers[i]);
+      end
       start(20);
       wait_first_context();
+      expect_tag(banks - 1, TAG_RUNNING, 20);
       prefetch(22);
       tick(1400);
       scenario(model.job_bank(22) == -1 && model.job_bursts(22) == 32, "bankless prefetch fills the FIFO and stops");
-      expect_tag(1, TAG_RUNNING, 20);
 
-      // the next prefetch waits in the command register
-      prefetch(23);
+      // a prefetch that needs a load behind it is accepted and dropped, one of a resident kernel is taken
+      count = model.prefetches_dropped;
+      command(OP_PREFETCH, 23);
+      tick(4);
+      scenario(vif.vliw_cmd_ready === 1'b1 && model.prefetches_dropped == count + 1,
+               "prefetch behind a bankless one is dropped at once");
+      if (banks > 1) begin
+        command(OP_PREFETCH, 21);
+        tick(4);
+        scenario(vif.vliw_cmd_ready === 1'b1, "prefetch of a pending kernel behind a bankless one");
+      end
       tick(300);
-      scenario(vif.vliw_cmd_ready === 1'b0, "a prefetch waits for the loader");
+      scenario(model.job_bank(23) == -2 && model.job_bank(22) == -1, "dropped prefetch never loads");
 
-      // the kernel ends, its bank goes to the waiting prefetch, then the next prefetch finds no bank
+      // the kernel ends and its bank goes to the bankless prefetch
       plan_exit(0, 0);
       wait_done();
       clear_array();
-      wait_tag(1, TAG_PENDING, 22);
-      tick(600);
-      scenario(model.job_bank(23) == -1 && model.job_bursts(23) == 8, "second bankless prefetch");
+      wait_tag(banks - 1, TAG_PENDING, 22);
 
-      // a start of that kernel gives its prefetch the lowest pending bank
+      // Every bank pending and nothing running, with a bankless prefetch in the loader. A third prefetch
+      // is dropped, so the command register is free for the start that frees a bank.
+      prefetch(24);
+      tick(900);
+      scenario(model.job_bank(24) == -1 && model.job_bursts(24) == 24, "bankless prefetch with all its data in the FIFO");
+      count = model.prefetches_dropped;
+      command(OP_PREFETCH, 27);
+      tick(4);
+      scenario(vif.vliw_cmd_ready === 1'b1 && model.prefetches_dropped == count + 1,
+               "prefetch behind a waiting bankless one is dropped");
+      plan_exit(4, 1);
+      start(22);
+      wait_done();
+      scenario(model.last_done_status == DONE_EXIT && model.last_done_kernel == 22, "start behind the dropped prefetch runs");
+      wait_tag(banks - 1, TAG_PENDING, 24);
+      scenario(model.job_bank(27) == -2, "dropped prefetch was never loaded");
+
+      // a start that misses abandons a bankless prefetch of another kernel with bursts still outstanding,
+      // and its own load waits for the drain
+      count = model.loads_abandoned;
+      command(OP_PREFETCH, 27);
+      while (model.job_bursts(27) < 6 && !finished)
+        tick();
+      scenario(model.job_bank(27) == -1, "bankless prefetch before the start that abandons it");
       plan_exit(1, 3);
       start(23);
       wait_done();
       expect_tag(0, TAG_LOADED, 23);
+      scenario(model.loads_abandoned == count + 1 && model.resident_bank(27) == -1, "bankless prefetch abandoned");
 
-      // both banks pending and a bankless prefetch with all its data in the FIFO:
-      // a kernel that ends frees its bank for it
+      // a start of the bankless prefetch's own kernel gives it the lowest pending bank
       prefetch(21);
       wait_tag(0, TAG_PENDING, 21);
-      prefetch(24);
-      tick(900);
-      scenario(model.job_bank(24) == -1 && model.job_bursts(24) == 24, "third bankless prefetch");
-      plan_exit(4, 1);
-      start(21);
+      prefetch(26);
+      tick(100);
+      scenario(model.job_bank(26) == -1, "bankless prefetch before a start of its kernel");
+      plan_exit(2, 2);
+      start(26);
       wait_done();
-      wait_tag(0, TAG_PENDING, 24);
+      expect_tag(0, TAG_LOADED, 26);
 
-      // a start of another kernel abandons a bankless prefetch
-      prefetch(23);
-      tick(600);
-      scenario(model.job_bank(23) == -1, "fourth bankless prefetch");
+      // a start queued behind a running kernel, then one that waits for a banked prefetch to finish
       plan_exit(9, 1);
-      start(20);
-      wait_done();
-      expect_tag(0, TAG_LOADED, 20);
-
-      // a start queued behind a running kernel takes a pending bank
-      plan_exit(5, 2);
       start(20);
       start(22);
       wait_done();
-
-      // a start that misses waits for a banked prefetch to finish loading
       prefetch(21);
-      start(24);
       plan_exit(3, 1);
+      start(24);
       wait_done();
 
-      // a start of a kernel while its own prefetch loads
-      prefetch(20);
+      // A start of a kernel that is loading is taken at once and runs when the load ends, while the
+      // next command waits behind it
+      wait_quiet();
+      command(OP_PREFETCH, 27);
+      while (model.job_bursts(27) < 8 && !finished)
+        tick();
+      plan_exit(10, 1);
+      start(27);
+      tick(4);
+      scenario(vif.vliw_cmd_ready === 1'b1 && model.job_bank(27) >= 0 && model.run_live == 0,
+               "start of a loading kernel taken while it loads");
+      start(23);
+      wait_done();
+      scenario(model.last_done_kernel == 23, "start queued behind a kernel that waited for its load");
+
+      // a start right behind the prefetch of its kernel, before the loader has chosen a bank
+      wait_quiet();
+      command(OP_PREFETCH, 20);
+      plan_exit(5, 2);
       start(20);
       wait_done();
       read_all_registers();
@@ -657,7 +739,10 @@ package helm_bench_pkg;
       int bank;
       int bursts;
       int kind;
+      int held;
+      int fill_kernels[$];
       exit_noise = 1;
+      fill_kernels = '{30, 32, 33};
       define_kernel(30, 8, 2, 1);
       define_kernel(31, 64, 2, 1);
       define_kernel(32, 3, 1, 0);
@@ -679,12 +764,15 @@ package helm_bench_pkg;
         wait_quiet();
         apb_read(12'h808, data);
         scenario(data[0] && data[15:8] == 8'd31, "ERROR records the failed kernel");
+        apb_write(12'h808, 32'h1);
 
-        // a start of the failed kernel ends at once without a load
+        // a start of the failed kernel ends at once without a load, and sets no error again
         bursts = model.bursts_seen;
         start(31);
         wait_done();
         scenario(model.last_done_status == DONE_LOAD_ERROR && model.bursts_seen == bursts, "start of a failed kernel");
+        apb_read(12'h808, data);
+        scenario(!data[0], "start of a failed kernel sets ERROR again");
 
         // a prefetch reloads it into its failed bank
         prefetch(31);
@@ -720,7 +808,33 @@ package helm_bench_pkg;
         wait_done();
       end
 
+      // an error on the last beat of a burst, which frees a slot for the next address: none is sent
+      for (int kind_index = 1; kind_index <= 4; kind_index++) begin
+        define_kernel(31, 64, 2, 1);
+        arm_error(31, 4 + kind_index, 15, kind_index);
+        start(31);
+        wait_done();
+        scenario(model.last_done_status == DONE_LOAD_ERROR, "error on the last beat of a burst");
+        wait_quiet();
+      end
+
+      // A start of a failed kernel queued behind a running one: its done pulse never touches the kernel's.
+      // With one bank the running kernel takes the failed bank.
+      prefetch(32);
+      wait_quiet();
+      define_kernel(30, 8, 2, 1);
+      arm_error(30, 2, 9, 1);
+      prefetch(30);
+      wait_quiet();
+      plan_exit(1, 2);
+      start(32);
+      start(30);
+      wait_done();
+      scenario(banks == 1 || (model.last_done_status == DONE_LOAD_ERROR && model.last_done_kernel == 30),
+               "failed start behind a kernel");
+
       // a start waiting on a prefetch's load that fails
+      define_kernel(32, 3, 1, 0);
       arm_error(32, 3, 7, 1 + seed % 4);
       prefetch(32);
       start(32);
@@ -745,6 +859,61 @@ package helm_bench_pkg;
       read_all_registers();
       apb_write(12'h808, 32'h7);
       apb_peek(12'h808);
+
+      // An error while the next address waits for axi_arready: the address stays until it is taken and
+      // its beats are drained before the next load
+      wait_quiet();
+      define_kernel(34, 16, 2, 1);
+      arm_error(34, 0, 5, 1 + seed % 4);
+      bursts = vif.bursts_accepted;
+      held = model.held_at_error;
+      fork
+        begin
+          start(34);
+          wait_done();
+        end
+        begin
+          while (vif.bursts_accepted < bursts + 2 && !finished)
+            tick();
+          vif.address_block = 1;
+          tick(80);
+          vif.address_block = 0;
+        end
+      join
+      scenario(model.last_done_status == DONE_LOAD_ERROR && model.held_at_error == held + 1,
+               "error with an address waiting for axi_arready");
+      prefetch(34);
+      wait_quiet();
+      plan_exit(7, 1);
+      start(34);
+      wait_done();
+
+      // A beat with no burst outstanding fails a bankless prefetch that waits with a full FIFO. ERROR
+      // records it, no tag changes and the kernel loads afterwards.
+      wait_quiet();
+      apb_write(12'h808, 32'h7);
+      foreach (fill_kernels[i])
+        if (i < banks) begin
+          prefetch(fill_kernels[i]);
+          wait_quiet();
+        end
+      for (int b = 0; b < banks; b++)
+        scenario(model.tag_state(b) == TAG_PENDING, $sformatf("bank %0d pending before the stray beat", b));
+      command(OP_PREFETCH, 31);
+      while (!(model.job_bursts(31) == 32 && model.outstanding.size() == 0) && !finished)
+        tick();
+      tick(20);
+      vif.stray_beat = 1;
+      tick(40);
+      vif.stray_beat = 0;
+      scenario(model.stray_beats_seen == 1 && model.job_bank(31) == -1, "stray beat against a bankless prefetch");
+      wait_quiet();
+      apb_read(12'h808, data);
+      scenario(data[0] && data[15:8] == 8'd31, "ERROR records a bankless prefetch that failed");
+      plan_exit(12, 1);
+      start(31);
+      wait_done();
+      scenario(model.last_done_status == DONE_EXIT, "kernel of a failed bankless prefetch loads again");
       exit_noise = 0;
     endtask
 
@@ -766,7 +935,10 @@ package helm_bench_pkg;
       start(80);
       wait_first_context();
       prefetch(81);
-      wait_tag(model.job_bank(81), TAG_PENDING, 81);
+      if (banks > 1)
+        wait_tag(model.job_bank(81), TAG_PENDING, 81);
+      else
+        tick(600);
       prefetch(83);
       tick(2000);
       plan_exit(0, 0);
@@ -893,9 +1065,13 @@ package helm_bench_pkg;
       wait_done();
       scenario(model.run.ii == 16 && model.last_start_latency == 6, "prefetched new descriptor runs");
 
-      // bankless prefetch: both banks busy, the rewrite abandons it
+      // bankless prefetch: every bank pending or running, and the rewrite abandons it
       prefetch(40);
       wait_quiet();
+      if (banks > 2) begin
+        prefetch(43);
+        wait_quiet();
+      end
       clear_array();
       start(44);
       wait_first_context();
@@ -918,6 +1094,7 @@ package helm_bench_pkg;
 
     // Every register, unmapped addresses, read-only writes, W1C and staging
     task test_apb();
+      int          target;
       logic [31:0] data;
       logic        error;
       logic [63:0] d;
@@ -968,7 +1145,9 @@ package helm_bench_pkg;
       define_kernel(91, 64, 2, 1);
       prefetch(91);
 
-      // registers read during a load
+      // a CTRL write during a load applies to the next load, and registers read during a load
+      apb_write(12'h800, 32'h0000_0006);
+      scenario(model.job_bursts(91) < 100, "CTRL written while the load runs");
       for (int i = 0; i < 6; i++)
         read_all_registers();
       wait_quiet();
@@ -1027,6 +1206,55 @@ package helm_bench_pkg;
       // counters after all of it
       read_all_registers();
       apb_write(12'h800, 32'h0);
+
+      // back-to-back accesses: each setup phase follows the previous completion, so a core access meets
+      // the acknowledge of the one before still high
+      for (int i = 0; i < 8; i++) begin
+        logic [11:0] sequence_address[5];
+        sequence_address = '{12'h804, 12'h820, 12'h830, 12'(12'h810 + 4 * (i % banks)), 12'(8 * i + 4)};
+        for (int a = 0; a < 5; a++)
+          apb_access(i % 2 && a == 2, sequence_address[(a + i) % 5], 32'(i), data, error, a > 0, a < 4);
+      end
+
+      // The loader wins the descriptor table port from a register read in the same cycle, which then
+      // waits. The read's cycle is not seen from here, so prefetches that read a descriptor are swept
+      // across it.
+      define_kernel(127, 1, 1, 0, 0);
+      for (int offset = 0; offset < 64; offset++) begin
+        fork
+          apb_access(0, 12'(8 * (offset % 8)), 0, data, error);
+          begin
+            tick(offset % 32);
+            command(OP_PREFETCH, 127);
+          end
+        join
+        tick(rng.below(7));
+      end
+
+      // Counters past their low bytes: over 256 loads, then 65,536 kernels ended on a failed tag and a
+      // kernel of over 65,536 contexts
+      for (int k = 0; k <= banks; k++)
+        define_kernel(120 + k, 1, 1, 0);
+      target = model.loads_completed + 260;
+      for (int i = 0; model.loads_completed < target && !finished; i++) begin
+        plan_exit(0, 0);
+        start(120 + i % (banks + 1));
+        wait_done();
+      end
+      read_all_registers();
+      define_kernel(125, 1, 1, 0);
+      arm_error(125, 1, 6, 2);
+      prefetch(125);
+      wait_quiet();
+      for (int i = 0; i < 65536 && !finished; i++)
+        start(125);
+      wait_done();
+      scenario(model.last_done_status == DONE_LOAD_ERROR, "starts of a failed kernel");
+      define_kernel(126, 64, 1, 0);
+      plan_exit(0, 1025);
+      start(126);
+      wait_done(2 * WAIT_LIMIT);
+      read_all_registers();
     endtask
 
     // Each reset alone in mid-traffic, and an access right after each one
@@ -1146,6 +1374,77 @@ package helm_bench_pkg;
       plan_exit(8, 1);
       start(101);
       wait_done();
+
+      // Core resets that end at ten points of the APB period. An access that finds the core in reset ends
+      // with PSLVERR after at most four waits, or completes if the core comes out meanwhile. One begun
+      // once vliw_cmd_ready has risen completes normally.
+      wait_quiet();
+      for (int phase = 0; phase < 10; phase++) begin
+        @(posedge vif.apb_clk);
+        #(DRIVE);
+        vif.rst_n = 0;
+        apb_access(0, 12'h824, 0, data, error);
+        scenario(error === 1'b1, "access in core reset");
+        fork
+          if (phase % 2)
+            apb_access(1, 12'h800, 32'h9, data, error);
+          begin
+            @(posedge vif.apb_clk);
+            #(DRIVE + 0.95 * phase);
+            vif.rst_n = 1;
+          end
+        join
+        starts_issued = model.done_seen;
+        while (vif.vliw_cmd_ready !== 1'b1 && !finished)
+          @(posedge vif.clk);
+        case (phase % 3)
+          0: apb_access(0, 12'h800, 0, data, error);
+          1: apb_access(1, 12'h808, 32'h7, data, error);
+          default: apb_access(1, 12'(8 * 103 + 4), 32'h8000_0040 + 32'(phase), data, error);
+        endcase
+        scenario(error === 1'b0, $sformatf("access begun once vliw_cmd_ready rose, release phase %0d", phase));
+        apb_peek(12'h800);
+      end
+      apb_peek(12'(8 * 103));
+      apb_peek(12'(8 * 103 + 4));
+
+      // A core reset of two cycles while a core register access waits for its acknowledge: the core
+      // is out again before the request falls, and takes no request until it has seen it low
+      for (int i = 0; i < 3; i++) begin
+        fork
+          apb_access(0, 12'(12'h820 + 4 * i), 0, data, error);
+          begin
+            repeat (2) @(posedge vif.apb_clk);
+            #(0.3 + 2.5 * i);
+            vif.rst_n = 0;
+            tick(2);
+            vif.rst_n = 1;
+          end
+        join
+        starts_issued = model.done_seen;
+        while (vif.vliw_cmd_ready !== 1'b1 && !finished)
+          @(posedge vif.clk);
+        apb_access(0, 12'h800, 0, data, error);
+        scenario(error === 1'b0, "access after a short core reset");
+      end
+
+      // Test mode hands the reset pins to the domains without their synchronizers
+      vif.test_mode = 1;
+      model.reset_out_min = 2;
+      tick(4);
+      vif.rst_n = 0;
+      tick(6);
+      vif.rst_n = 1;
+      while (!model.core_out() && !finished)
+        tick();
+      starts_issued = model.done_seen;
+      read_all_registers();
+      define_kernel(103, 6, 2, 1);
+      plan_exit(4, 1);
+      start(103);
+      wait_done();
+      vif.test_mode = 0;
+      model.reset_out_min = 4;
       exit_noise = 0;
     endtask
 
@@ -1197,13 +1496,18 @@ package helm_bench_pkg;
       wait_quiet();
       model.stat_contexts = 0;
       model.stat_span = 0;
+      model.stat_gap = 0;
+      model.last_run_display = -1;
       prefetch(50);
       start(50);
+
+      // With one bank the next kernel has no bank while the current one runs, so its load overlaps nothing
       for (int k = 51; k < 55; k++) begin
         wait_running(k - 1);
         prefetch(k);
         start(k);
-        wait_tag(model.job_bank(k), TAG_PENDING, k);
+        if (banks > 1)
+          wait_tag(model.job_bank(k), TAG_PENDING, k);
         plan_exit(17, 0);
         wait_next_done();
         clear_array();
@@ -1213,6 +1517,7 @@ package helm_bench_pkg;
       wait_done();
       rate = int'((100 * model.stat_contexts) / model.stat_span);
       $display("FIGURE context_rate_pct %0d", rate);
+      $display("FIGURE kernel_gap_cycles %0d", model.stat_gap);
       scenario(model.stat_contexts == model.stat_span, "context rate below 100%");
 
       // start latency of a resident kernel
@@ -1273,7 +1578,9 @@ package helm_bench_pkg;
           // prefetches only to a free loader and away from a kernel's end
           if (model.kernel_busy() && model.run.exit_taken)
             wait_done();
-          if (model.loader_free() && vif.vliw_cmd_ready === 1'b1)
+          // behind a bankless prefetch with nothing running, one that needs a load is dropped
+          if (vif.vliw_cmd_ready === 1'b1 &&
+              (model.loader_free() || (model.bankless_job() >= 0 && !model.kernel_busy())))
             prefetch(kernel);
         end else if (action < 90) begin
           apb_peek(12'(12'h810 + 4 * rng.below(banks)));
@@ -1314,7 +1621,7 @@ package helm_bench_pkg;
 
 
     task run();
-      vif.watchdog_cycles = 250000;
+      vif.watchdog_cycles = 500000;
       power_up();
       case (test_name)
         "normal":       test_normal();

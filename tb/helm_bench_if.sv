@@ -50,6 +50,8 @@ interface helm_bench_if;
   logic [39:0]   error_address;
   logic [3:0]    error_beat;
   logic [2:0]    error_kind;
+  logic          address_block;
+  logic          stray_beat;
   int            errors_injected;
   int            bursts_accepted;
 

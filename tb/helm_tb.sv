@@ -74,6 +74,8 @@ module helm_tb;
     .error_address   (bus.error_address),
     .error_beat      (bus.error_beat),
     .error_kind      (bus.error_kind),
+    .address_block   (bus.address_block),
+    .stray_beat      (bus.stray_beat),
     .errors_injected (bus.errors_injected),
     .bursts_accepted (bus.bursts_accepted),
     .axi_arvalid     (bus.axi_arvalid),
@@ -123,6 +125,8 @@ module helm_tb;
     bus.error_address = 0;
     bus.error_beat = 0;
     bus.error_kind = 1;
+    bus.address_block = 0;
+    bus.stray_beat = 0;
     fork
       forever #(period_ns / 2.0) bus.clk = ~bus.clk;
       begin
