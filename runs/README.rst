@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this table.
+Slack is at the slow corner unless a column says otherwise, with the A0 period
+of 1,058.2 ps. Hold is at the slow corner before the clock tree and at the
+fast corner after it. A dash means the run did not reach that figure.
+
+=========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
+run        level       stage reached    WNS (ps)    TNS (ps)   hold (ps)  overflow    DRC    area um2   record
+=========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
+P1         helm_slice  placement        +108.7      0          +20.1      -           -      13,297     p1-first-placement.rst
+P1         helm_cfg    placement        +11.6       0          +37.4      -           -      -          p1-first-placement.rst
+P2         helm_cfg    placement        +122.4      0          +28.5      -           -      -          p2-hop-and-slice-route.rst
+P2 C1      helm_slice  clock tree       -149.7      -          -208.3     ~10,000     -      -          p2-hop-and-slice-route.rst
+P2 R4      helm_slice  global route     -26         -          -          793         -      -          p2-hop-and-slice-route.rst
+P2 pass2   helm_slice  detailed route   -3.9        -          -14.3      632         26     14,538     p2-hop-and-slice-route.rst
+=========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
