@@ -1,6 +1,8 @@
 # eqcheck of the last netlist of the CI layout flow (placed, scan stitched) against the RTL
 
 EQUIV_BUILD := $(BUILD)/equiv
+EQUIV_CONSTANTS_helm_slice := {scan_en: 0}
+EQUIV_CONSTANTS_helm_cfg   := {scan_en: 0, test_mode: 0}
 
 # The stitched chains drive scan_out, which the RTL ties low: the port leaves both sides
 define equiv_placed
@@ -27,7 +29,7 @@ $(EQUIV_BUILD)/$(1)/verdict.txt: $(call layout_results,$(1))/3_6_place_repair_ti
 	  echo "coarse_cells: true"; \
 	  echo "clock: $(call synth_yaml_list,$(SYNTH_CLOCKS_$(1)))"; \
 	  $(if $(word 2,$(SYNTH_CLOCKS_$(1))),echo "control_rule: off";) \
-	  echo "constants: {scan_en: 0, test_mode: 0}" | sed '$(if $(filter helm_slice,$(1)),s/, test_mode: 0//)'; \
+	  echo "constants: $(EQUIV_CONSTANTS_$(1))"; \
 	  echo "threads: $(SYNTH_THREADS)"; \
 	  echo "budget_wall_s: $(SYNTH_EQCHECK_WALL_$(1))"; \
 	  echo "report_json: 'report.json'"; \

@@ -20,6 +20,12 @@ LAYOUT_FAST_LIBS := $(foreach vt,RVT LVT,\
   $(LAYOUT_NLDM)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
   $(LAYOUT_NLDM)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(LAYOUT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+LAYOUT_TYPICAL_LIBS := $(foreach vt,RVT LVT,\
+  $(LAYOUT_NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LAYOUT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 LAYOUT_LEFS := $(LAYOUT_ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(LAYOUT_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(LAYOUT_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -125,7 +131,7 @@ $(LAYOUT_BUILD)/$(1)/final.def: $(call layout_results,$(1))/6_final.odb
 $(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(or $(wildcard $(call layout_results,$(1))/6_final.odb),$(call layout_results,$(1))/3_6_place_repair_timing.odb) \
     $(call layout_sdc,$(1)) flow/common/abstract.tcl
 	mkdir -p $$(@D)
-	LAYOUT_LIBS="$$(if $$(filter slow,$$*),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS)) $(LAYOUT_LIBS_$(1))" \
+	LAYOUT_LIBS="$$(if $$(filter slow,$$*),$(LAYOUT_SLOW_LIBS),$$(if $$(filter typical,$$*),$(LAYOUT_TYPICAL_LIBS),$(LAYOUT_FAST_LIBS))) $(LAYOUT_LIBS_$(1))" \
 	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_VIEWS=$$(@D) LAYOUT_CORNER=$$* \
 	  PLATFORM_DIR=$(LAYOUT_ASAP7) PORT_DRIVERS=0 \
 	  $(LAYOUT_PNR) -exit -no_splash flow/common/abstract.tcl > $$(@D)/$$*.log 2>&1 || (tail -20 $$(@D)/$$*.log; exit 1)
@@ -147,7 +153,7 @@ $(LAYOUT_BUILD)/$(1)/$(1)_route.png: $(LAYOUT_BUILD)/$(1)/final.def
 
 .PHONY: layout-$(1)-floorplan layout-$(1)-place layout-$(1)-check layout-$(1)-picture layout-$(1)-views
 .PHONY: layout-$(1)-cts layout-$(1)-grt layout-$(1)-route layout-$(1)-final
-layout-$(1)-views: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_fast.lib
+layout-$(1)-views: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_fast.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_typical.lib
 layout-$(1)-cts: $(call layout_results,$(1))/4_cts.odb
 layout-$(1)-grt: $(call layout_results,$(1))/5_1_grt.odb
 layout-$(1)-route: $(call layout_results,$(1))/5_route.odb
