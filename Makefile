@@ -26,7 +26,7 @@ ci-function:
 # Each step is its own make call, so that later steps see the files that earlier ones wrote
 ci-layout:
 	$(MAKE) synth-helm_slice synth-helm_cfg
-	$(MAKE) layout-ci
+	$(MAKE) layout-ci $(BUILD)/layout/helm_slice/helm_slice_place.def
 	$(MAKE) layout-helm_slice-views
 	$(MAKE) eqcheck-placed-helm_slice
 

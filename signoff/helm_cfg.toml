@@ -14,7 +14,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "helm_slice"
 lef = "build/layout/helm_slice/views/helm_slice.lef"
 gds = "build/layout/helm_slice/final.gds"
-lib = { slow = "build/layout/helm_slice/views/helm_slice_slow.lib", fast = "build/layout/helm_slice/views/helm_slice_fast.lib" }
+lib = { slow = "build/layout/helm_slice/views/helm_slice_slow.lib", typical = "build/layout/helm_slice/views/helm_slice_typical.lib", fast = "build/layout/helm_slice/views/helm_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

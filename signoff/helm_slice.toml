@@ -57,3 +57,10 @@ input_pct = [0.0, 72.0]
 [[timing.port]]
 name = "scan_out"
 output_pct = [0.0, 72.0]
+
+# In shift the functional ports keep their shares of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
