@@ -39,8 +39,8 @@ $(EQUIV_BUILD)/$(1)/verdict.txt: $(call layout_results,$(1))/3_6_place_repair_ti
 	  status=$$$$?; { echo "exit $$$$status"; grep -h 'Verdict' run.txt; grep -h '^real' run.txt; } | tee verdict.next; \
 	  test $$$$status -eq 0 && mv verdict.next verdict.txt
 
-.PHONY: eqcheck-placed-$(1)
-eqcheck-placed-$(1): $(EQUIV_BUILD)/$(1)/verdict.txt
+.PHONY: equiv-placed-$(1)
+equiv-placed-$(1): $(EQUIV_BUILD)/$(1)/verdict.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_placed,$(level))))
