@@ -11,24 +11,27 @@ all: place
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/equiv.mk
--include tools/sim.mk
 
 # Continuous integration: function checks, the slice through global placement, equivalence, early sign-off
 CI_CHECKS := lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-banks ci-layout ci-early
+ci: ci-function ci-banks ci-layout ci-early
 
 ci-function:
 	signoff run signoff/helm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_slice
 	signoff run signoff/helm_cfg.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_cfg
+
+# The bench at one and three banks per slice
+ci-banks:
+	scripts/bench_banks.sh
 
 # Each step is its own make call, so that later steps see the files that earlier ones wrote
 ci-layout:
 	$(MAKE) synth-helm_slice synth-helm_cfg
 	$(MAKE) layout-ci $(BUILD)/layout/helm_slice/helm_slice_place.def
 	$(MAKE) layout-helm_slice-views
-	$(MAKE) eqcheck-placed-helm_slice
+	$(MAKE) equiv-placed-helm_slice
 
 ci-early:
 	signoff run signoff/helm_slice.toml --early $(BUILD)/layout/helm_slice/helm_slice_place.def
