@@ -43,6 +43,11 @@ what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every burst is 16 beats of 16 bytes, INCR, as the specification fixes"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
+reason = "bursts start on 256-byte boundaries: contexts are 512-byte aligned and each is read as two bursts"
+
 # Driver and load on every port, and the budgets of ports that the limits leave out
 [[timing.port]]
 name = "*"
@@ -62,3 +67,36 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 10.0]
 output_pct = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request level into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+reason = "core acknowledge level into the APB side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.staging"]
+reason = "held from before the request rises until the acknowledge is seen; the core samples them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "written before the acknowledge rises and held until the request falls; the APB side samples it when the synchronized acknowledge rises"
