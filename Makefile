@@ -13,7 +13,7 @@ all: place
 -include tools/equiv.mk
 
 # Continuous integration: function checks, the slice through global placement, equivalence, early sign-off
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-banks ci-layout ci-early
 ci: ci-function ci-banks ci-layout ci-early
