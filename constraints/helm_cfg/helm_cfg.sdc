@@ -95,11 +95,23 @@ set_output_delay {*}$core_outside -max [expr {$ldst_share * $core_period}] [get_
 set_output_delay {*}$core_outside -min 0 [get_ports ldst_out]
 
 # Scan
-set scan_inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$core_outside -max [expr {$test_share * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {$test_share * $core_period}] [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# Chain 18 runs on apb_clk, so its ports count from that clock.
+set core_chain_in [get_ports {scan_en test_mode}]
+set core_chain_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend core_chain_in [get_ports "scan_in\[$chain\]"]
+    lappend core_chain_out [get_ports "scan_out\[$chain\]"]
+}
+set apb_chain_in [get_ports {scan_in[18]}]
+set apb_chain_out [get_ports {scan_out[18]}]
+set_input_delay {*}$core_outside -max [expr {$test_share * $core_period}] $core_chain_in
+set_input_delay {*}$core_outside -min 0 $core_chain_in
+set_output_delay {*}$core_outside -max [expr {$test_share * $core_period}] $core_chain_out
+set_output_delay {*}$core_outside -min 0 $core_chain_out
+set_input_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] $apb_chain_in
+set_input_delay {*}$apb_outside -min 0 $apb_chain_in
+set_output_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] $apb_chain_out
+set_output_delay {*}$apb_outside -min 0 $apb_chain_out
 
 # APB
 set apb_inputs [get_ports -filter "direction == input" apb_p*]
@@ -125,10 +137,11 @@ if {$sdc_mode eq "func"} {
 
 # Crossings between the core and APB domains
 # Every crossing is a request or acknowledge through a two-flop synchronizer, or a word that is held
-# until the synchronized request has been seen. One core period, without clock latency, keeps each held
-# word settled before the first edge that can sample it behind the synchronizer's second stage.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $func_period
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $func_period
+# until the synchronized request has been seen. One core period of the mode, without clock latency,
+# keeps each held word settled before the first edge that can sample it behind the synchronizer's second
+# stage. In shift the clocks run at 10 ns and only scan data moves, so the bound is that period.
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $core_period
 # The two clocks are asynchronous, so no hold relation between them exists and the synchronizers take any early change.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
