@@ -1,0 +1,183 @@
+# The project's own checks beside sign-off
+# Every target is phony and fails when a database is missing. A layout database
+# as a prerequisite would let make rerun the layout flow from here.
+
+CHECKS_BUILD   ?= $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECKS_MEMORY_KB ?= 16000000
+
+# Typical views of every Vt give the simulation models
+CHECKS_MODEL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LAYOUT_NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LAYOUT_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LAYOUT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+CHECKS_MACRO_MODELS := tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+CHECKS_MACROS := fakeram7_64x256 fakeram_256x128 fakeram_256x64
+CHECKS_SRAM_LIBS := $(addprefix $(LAYOUT_NLDM)/,$(addsuffix .lib,$(CHECKS_MACROS)))
+
+# The newest stage of a level that is not older than its placement, from a list
+# of stages. It is called inside the rules below, which eval expands once more.
+checks_database = for stage in $(2); do file=$(call layout_results,$(1))/$$$$stage.odb; \
+  if [ -f $$$$file ] && ! [ $$$$file -ot $(call layout_results,$(1))/3_6_place_repair_timing.odb ]; then echo $$$$file; break; fi; done
+
+# Scan shift simulation
+CHECKS_SCAN_HOLDS_helm_slice := scan_en=1 rst_n=1
+CHECKS_SCAN_HOLDS_helm_cfg   := scan_en=1 test_mode=1 rst_n=1 apb_rst_n=1
+CHECKS_SCAN_CLOCKS_helm_slice := clk
+CHECKS_SCAN_CLOCKS_helm_cfg   := clk apb_clk
+CHECKS_SCAN_BLOCKS_helm_cfg   := helm_slice
+
+# Chain 4q+c of the top is chain c of slice q
+CHECKS_SCAN_THROUGH_helm_cfg := $(addprefix --through ,$(join 0= 1= 2= 3= 4= 5= 6= 7= 8= 9= 10= 11= 12= 13= 14= 15=,\
+  $(foreach slice,0 1 2 3,$(foreach chain,0 1 2 3,$(LAYOUT_BUILD)/helm_slice/helm_slice.scan_chains:$(chain)))))
+
+define checks_scan
+.PHONY: checks-scan-$(1)
+checks-scan-$(1):
+	rm -rf $(CHECKS_BUILD)/scan/$(1)
+	mkdir -p $(CHECKS_BUILD)/scan/$(1)
+	for level in $(1) $(CHECKS_SCAN_BLOCKS_$(1)); do \
+	  database=$(call layout_results,$$$$level)/3_6_place_repair_timing.odb; \
+	  test -f $$$$database || { echo "FAIL scan_shift: no $$$$database"; exit 1; }; \
+	  PLACED_ODB=$$$$(realpath $$$$database) PLACED_NETLIST=$$(abspath $(CHECKS_BUILD)/scan/$(1))/$$$$level.v \
+	    $(LAYOUT_PNR) -exit -no_splash tools/placed_netlist.tcl > $(CHECKS_BUILD)/scan/$(1)/$$$$level.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/scan/$(1)/$$$$level.log; exit 1; }; \
+	done
+	python3 scripts/liberty_models.py $(addprefix --liberty ,$(CHECKS_MODEL_LIBS)) $(addprefix --skip ,$(CHECKS_MACROS)) \
+	  $(foreach level,$(1) $(CHECKS_SCAN_BLOCKS_$(1)),--netlist $(CHECKS_BUILD)/scan/$(1)/$(level).v) \
+	  --out $(CHECKS_BUILD)/scan/$(1)/cells.v
+	python3 scripts/scan_shift.py bench --top $(1) --netlist $(CHECKS_BUILD)/scan/$(1)/$(1).v \
+	  --chains $(LAYOUT_BUILD)/$(1)/$(1).scan_chains $(CHECKS_SCAN_THROUGH_$(1)) \
+	  $(addprefix --clock ,$(CHECKS_SCAN_CLOCKS_$(1))) $(addprefix --hold ,$(CHECKS_SCAN_HOLDS_$(1))) \
+	  --out $(CHECKS_BUILD)/scan/$(1)
+	cd $(CHECKS_BUILD)/scan/$(1) && ulimit -v $(CHECKS_MEMORY_KB) && \
+	  verilator --binary --timing -j $(CHECKS_THREADS) --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique -Mdir obj cells.v $(abspath $(CHECKS_MACRO_MODELS)) \
+	    $(foreach level,$(CHECKS_SCAN_BLOCKS_$(1)) $(1),$(level).v) scan_tb.sv > build.log 2>&1 \
+	  || { tail -20 build.log; exit 1; }
+	cd $(CHECKS_BUILD)/scan/$(1) && ulimit -v $(CHECKS_MEMORY_KB) && \
+	  timeout 900 obj/Vscan_tb +verilator+rand+reset+2 > sim.log 2>&1; echo "simulation exit $$$$?" >> sim.log
+	python3 scripts/scan_shift.py judge --plan $(CHECKS_BUILD)/scan/$(1)/plan.json --log $(CHECKS_BUILD)/scan/$(1)/sim.log \
+	  | tee $(CHECKS_BUILD)/scan/$(1)/verdict.txt; exit $$$${PIPESTATUS[0]}
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call checks_scan,$(level))))
+
+# Reset from power-up X on the RTL and on the synthesized netlists
+CHECKS_RESET_BENCH := tests/cases/reset_x_tb.sv
+
+.PHONY: checks-reset-rtl checks-reset-netlist
+checks-reset-rtl:
+	rm -rf $(CHECKS_BUILD)/reset/rtl
+	mkdir -p $(CHECKS_BUILD)/reset/rtl
+	cd $(CHECKS_BUILD)/reset/rtl && ulimit -v $(CHECKS_MEMORY_KB) && \
+	  poppy sim -I $(CURDIR)/rtl $(abspath $(call synth_sources,helm_cfg) $(CHECKS_MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.v) \
+	    $(abspath $(CHECKS_RESET_BENCH)) --top reset_x_tb --seed 1 --threads $(CHECKS_THREADS) > sim.log 2>&1; \
+	  status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -qx 'RESET X PASS' sim.log
+
+checks-reset-netlist:
+	rm -rf $(CHECKS_BUILD)/reset/netlist
+	mkdir -p $(CHECKS_BUILD)/reset/netlist
+	for level in $(LEVELS); do test -f $(SYNTH_BUILD)/$$level/$$level.v || { echo "FAIL reset: no $(SYNTH_BUILD)/$$level/$$level.v"; exit 1; }; done
+	python3 scripts/liberty_models.py $(addprefix --liberty ,$(CHECKS_MODEL_LIBS)) $(addprefix --skip ,$(CHECKS_MACROS)) \
+	  $(foreach level,$(LEVELS),--netlist $(SYNTH_BUILD)/$(level)/$(level).v) --out $(CHECKS_BUILD)/reset/netlist/cells.v
+	cd $(CHECKS_BUILD)/reset/netlist && ulimit -v $(CHECKS_MEMORY_KB) && \
+	  poppy sim cells.v $(abspath $(foreach level,$(LEVELS),$(SYNTH_BUILD)/$(level)/$(level).v) $(CHECKS_MACRO_MODELS)) \
+	    $(abspath $(CHECKS_RESET_BENCH)) --top reset_x_tb --seed 1 --threads $(CHECKS_THREADS) > sim.log 2>&1; \
+	  status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -qx 'RESET X PASS' sim.log
+
+# SLVT share of the newest database of each level
+CHECKS_SLVT_LIMIT_PCT := 35
+
+define checks_slvt
+.PHONY: checks-slvt-$(1)
+checks-slvt-$(1):
+	mkdir -p $(CHECKS_BUILD)/slvt
+	database=$$$$($(call checks_database,$(1),6_final 5_route 4_cts 3_6_place_repair_timing)); \
+	  test -n "$$$$database" || { echo "FAIL slvt_share: no database of $(1)"; exit 1; }; \
+	  CHECK_DB=$$$$database CHECK_LIMIT_PCT=$(CHECKS_SLVT_LIMIT_PCT) CHECK_REPORT=$(CHECKS_BUILD)/slvt/$(1).txt \
+	  $(LAYOUT_PNR) -exit -no_splash scripts/slvt_share.tcl > $(CHECKS_BUILD)/slvt/$(1).log 2>&1; \
+	  status=$$$$?; grep -h 'slvt_share\|SLVT share' $(CHECKS_BUILD)/slvt/$(1).log; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call checks_slvt,$(level))))
+
+# Slice utilization: the floorplan against its target, the placement as it came out
+CHECKS_UTILIZATION_TARGET_PCT := 48
+CHECKS_UTILIZATION_TOLERANCE_PCT := 1.0
+
+.PHONY: checks-utilization
+checks-utilization:
+	mkdir -p $(CHECKS_BUILD)/utilization
+	for stage in 2_floorplan 3_6_place_repair_timing; do \
+	  database=$(call layout_results,helm_slice)/$$stage.odb; \
+	  test -f $$database || { echo "FAIL utilization: no $$database"; exit 1; }; \
+	  CHECK_DB=$$database CHECK_REPORT=$(CHECKS_BUILD)/utilization/$$stage.txt \
+	  CHECK_TARGET_PCT=$$(test $$stage = 2_floorplan && echo $(CHECKS_UTILIZATION_TARGET_PCT)) \
+	  CHECK_TOLERANCE_PCT=$(CHECKS_UTILIZATION_TOLERANCE_PCT) \
+	  $(LAYOUT_PNR) -exit -no_splash scripts/utilization.tcl > $(CHECKS_BUILD)/utilization/$$stage.log 2>&1; \
+	  status=$$?; grep -h 'utilization' $(CHECKS_BUILD)/utilization/$$stage.log; test $$status -eq 0 || exit 1; \
+	done
+
+# Clock arrival at port registers: A0's trees are held to B0's window, 5% of 1,017.25 ps
+CHECKS_SKEW_WINDOWS_helm_slice := core_clk 50.9
+CHECKS_SKEW_WINDOWS_helm_cfg   := core_clk 50.9 apb_clk 500
+CHECKS_LEVEL_LIBS_helm_slice := $(LAYOUT_NLDM)/fakeram7_64x256.lib
+CHECKS_LEVEL_LIBS_helm_cfg   := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakeram_256x64.lib
+CHECKS_VIEWS_helm_cfg = $(wildcard $(LAYOUT_BUILD)/helm_slice/views/helm_slice_$(1).lib)
+
+define checks_skew
+.PHONY: checks-skew-$(1)
+checks-skew-$(1):
+	mkdir -p $(CHECKS_BUILD)/skew
+	database=$$$$($(call checks_database,$(1),6_final 4_cts)); \
+	  test -n "$$$$database" || { echo "FAIL port_clock_skew: no clock tree database of $(1) as new as its placement"; exit 1; }; \
+	  CHECK_DB=$$$$database CHECK_SDC=constraints/$(1)/func.sdc CHECK_WINDOWS="$(CHECKS_SKEW_WINDOWS_$(1))" \
+	  CHECK_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_LEVEL_LIBS_$(1)) $(call CHECKS_VIEWS_$(1),slow)" \
+	  CHECK_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(CHECKS_LEVEL_LIBS_$(1)) $(call CHECKS_VIEWS_$(1),fast)" \
+	  CHECK_REPORT=$(CHECKS_BUILD)/skew/$(1).txt PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/port_clock_skew.tcl > $(CHECKS_BUILD)/skew/$(1).log 2>&1; \
+	  status=$$$$?; grep -h '^database\|^core_clk\|^apb_clk\|port_clock_skew\|^     [+-]' $(CHECKS_BUILD)/skew/$(1).log; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call checks_skew,$(level))))
+
+# Flat timing: each level's netlist and parasitics, the slice's read at every instance.
+# checks-flat-timing wants routed levels; checks-flat-timing-placed times the
+# placements with estimated wires and ideal clocks, to try the scripts.
+CHECKS_FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+define checks_flat
+.PHONY: checks-flat-timing$(1)
+checks-flat-timing$(1):
+	rm -rf $(CHECKS_BUILD)/flat$(1)
+	mkdir -p $(CHECKS_BUILD)/flat$(1)
+	for level in $(LEVELS); do \
+	  database=$$$$($(call checks_database,$$$$level,$(2))); \
+	  test -n "$$$$database" || { echo "FAIL flat_timing: no $(2) database of $$$$level as new as its placement"; exit 1; }; \
+	  libs="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)"; \
+	  CHECK_DB=$$$$database CHECK_LIBS="$$$$libs" PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  CHECK_NETLIST=$(CHECKS_BUILD)/flat$(1)/$$$$level.v CHECK_SPEF=$(CHECKS_BUILD)/flat$(1)/$$$$level.spef \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/level_parasitics.tcl \
+	    > $(CHECKS_BUILD)/flat$(1)/$$$$level.log 2>&1 || { tail -5 $(CHECKS_BUILD)/flat$(1)/$$$$level.log; exit 1; }; \
+	  grep -h 'level_parasitics' $(CHECKS_BUILD)/flat$(1)/$$$$level.log; \
+	done
+	failed=0; for mode in func shift; do \
+	  CHECK_TOP=helm_cfg CHECK_TOP_NETLIST=$(CHECKS_BUILD)/flat$(1)/helm_cfg.v CHECK_TOP_SPEF=$(CHECKS_BUILD)/flat$(1)/helm_cfg.spef \
+	  CHECK_BLOCK_NETLIST=$(CHECKS_BUILD)/flat$(1)/helm_slice.v CHECK_BLOCK_SPEF=$(CHECKS_BUILD)/flat$(1)/helm_slice.spef \
+	  CHECK_BLOCK_PATHS="$(CHECKS_FLAT_SLICES)" CHECK_MODE=$$$$mode CHECK_SDC=constraints/helm_cfg/$$$$mode.sdc \
+	  CHECK_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)" CHECK_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(CHECKS_SRAM_LIBS)" \
+	  CHECK_REPORT=$(CHECKS_BUILD)/flat$(1)/$$$$mode.txt CHECK_REQUIRE=$(3) \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat$(1)/$$$$mode.log 2>&1 \
+	  || failed=1; grep -h '^func\|^shift\|flat_timing\|^note' $(CHECKS_BUILD)/flat$(1)/$$$$mode.log; \
+	done; exit $$$$failed
+endef
+
+$(eval $(call checks_flat,,6_final,extracted))
+$(eval $(call checks_flat,-placed,3_6_place_repair_timing,any))
+
+.PHONY: checks
+checks: $(foreach level,$(LEVELS),checks-scan-$(level) checks-slvt-$(level) checks-skew-$(level)) \
+  checks-reset-rtl checks-reset-netlist checks-utilization checks-flat-timing
