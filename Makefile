@@ -11,6 +11,7 @@ all: place
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/equiv.mk
+-include tools/checks.mk
 
 # Continuous integration: function checks, the slice through global placement, equivalence, early sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
