@@ -104,8 +104,9 @@ module helm_tb;
     bus.watchdog_cycles = 3000000;
     bus.clk = 0;
     bus.apb_clk = 0;
-    bus.rst_n = 0;
-    bus.apb_rst_n = 0;
+    // Resets start high and fall before the first edge, so that the synchronizers see their asynchronous assert
+    bus.rst_n = 1;
+    bus.apb_rst_n = 1;
     bus.scan_en = 0;
     bus.test_mode = 0;
     bus.scan_in = 0;
@@ -128,6 +129,11 @@ module helm_tb;
     bus.address_block = 0;
     bus.stray_beat = 0;
     fork
+      begin
+        #(0.01);
+        bus.rst_n = 0;
+        bus.apb_rst_n = 0;
+      end
       forever #(period_ns / 2.0) bus.clk = ~bus.clk;
       begin
         #(3.3);
