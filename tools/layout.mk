@@ -182,8 +182,10 @@ LAYOUT_LEFS_helm_cfg := $(LAYOUT_ASAP7)/lef/fakeram_256x128.lef $(LAYOUT_ASAP7)/
   $(LAYOUT_SLICE_VIEWS)/helm_slice.lef
 
 # Ports keep their buffers, and the top's buses over the slices keep to M6 and
-# M7, in every placement step
-LAYOUT_HOOKS_helm_slice := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_ports.tcl
+# M7, in every placement step; the slice keeps its port buffers in the repair
+# after routing too
+LAYOUT_HOOKS_helm_slice := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_ports.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/layout_ports.tcl
 LAYOUT_HOOKS_helm_cfg := $(foreach step,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL=$(CURDIR)/tools/layout_buses.tcl)
 
 $(eval $(call layout_level,helm_slice))
