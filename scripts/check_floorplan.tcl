@@ -19,8 +19,9 @@ proc um { value } {
 }
 
 # Targets of each level. Macros: name pattern, orientation and where it stands
-# (column: part j in column j, bank 1 against the north edge; row: slice q in a
-# row with channels; free: anywhere in the core).
+# (column: part j in column j, bank 1 under the north margin and bank 0 past
+# the bank gap, both from the outline report; row: slice q in a row with
+# channels; free: anywhere in the core).
 set targets {
   helm_slice {
     aspect 2.4 utilization 48.0 utilization_band {48.0 62.0}
@@ -169,6 +170,12 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set north_margin 0.0
+set bank_gap 0.0
+if { [info exists outline] } {
+  regexp {north margin\s+([0-9.]+) um} $outline -> north_margin
+  regexp {bank gap\s+([0-9.]+) um} $outline -> bank_gap
+}
 set macro_faults 0
 if { [llength $macros] != [dict get $target macro_count] } {
   fail macros "[llength $macros] macros, not [dict get $target macro_count]"
@@ -198,7 +205,8 @@ foreach inst $macros {
   if { $place eq "column" } {
     regexp {bank\D{0,3}([0-9]+).*part\D{0,3}([0-9]+)} $name -> bank part
     set want_x [expr { round([$core xMin] + $part * [$core dx] / 4.0) }]
-    set want_y [expr { [$core yMax] - (2 - $bank) * [$master getHeight] }]
+    set want_y [expr { [$core yMax] - round(($north_margin + ($bank == 0 ? $bank_gap : 0)) * $dbu) -
+      (2 - $bank) * [$master getHeight] }]
   } elseif { $place eq "row" } {
     regexp {([0-9]+)$} $name -> index
     set channel [expr { round(ceil(10.0 / 0.432) * 0.432 * $dbu) }]

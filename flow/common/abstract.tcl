@@ -12,15 +12,21 @@ set routed [string match *6_final* [file tail $::env(LAYOUT_DB)]]
 set ::clock_tree_built $routed
 read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set design [[ord::get_db_block] getName]
+set views $::env(LAYOUT_VIEWS)
+
+# The timer sees the extracted wires only through a SPEF file
 if { $routed } {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [file join $views $design.spef]
+  read_spef [file join $views $design.spef]
+  # The port reference follows the clock arrivals on these wires
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
-
-set design [[ord::get_db_block] getName]
-set views $::env(LAYOUT_VIEWS)
 
 set stage [expr { $routed ? "route" : "place" }]
 write_timing_model -library_name ${design}_${stage}_$::env(LAYOUT_CORNER) \
@@ -29,6 +35,5 @@ if { $::env(LAYOUT_CORNER) eq "slow" } {
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
   if { $routed } {
     write_verilog -remove_cells [get_lib_cells -quiet {*/TAPCELL* */FILLER* */DECAP*}] [file join $views $design.v]
-    write_spef [file join $views $design.spef]
   }
 }

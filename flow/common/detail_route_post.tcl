@@ -1,5 +1,7 @@
 # Further router calls while violations are left: each goes on from the
-# wires it finds, and the first call stops once its count no longer falls
+# wires it finds, and the first call stops once its count no longer falls.
+# Where the level sets ROUTED_HOLD_MARGIN, hold is then repaired on the
+# extracted wires and the touched nets routed again.
 
 proc route_violations { report } {
   if { ![file exists $report] } {
@@ -11,9 +13,42 @@ proc route_violations { report } {
   return $count
 }
 
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for { set call 1 } { $call <= 2 && [route_violations $report] > 0 } { incr call } {
-  utl::info FLW 590 "[route_violations $report] routing violations left, router call [expr { $call + 1 }]."
-  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5
+proc route_clean { report } {
+  for { set call 1 } { $call <= 2 && [route_violations $report] > 0 } { incr call } {
+    utl::info FLW 590 "[route_violations $report] routing violations left, router call [expr { $call + 1 }]."
+    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5
+  }
+  utl::info FLW 591 "[route_violations $report] routing violations left."
 }
-utl::info FLW 591 "[route_violations $report] routing violations left."
+
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+route_clean $report
+
+# Hold repair on the routed wires. The extraction reaches the timer through a
+# SPEF file, and the port budgets are read again on it, since the SDC written
+# after the clock tree keeps the register then at the mean clock arrival as
+# the reference of every port. Repaired on estimated wires alone, the routed
+# slice missed hold at the fast corner by up to 9 ps.
+proc routed_wires { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
+  set spef $::env(RESULTS_DIR)/5_2_route.spef
+  set_dont_use $::env(DONT_USE_CELLS)
+  routed_wires $spef
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5
+  route_clean $report
+  routed_wires $spef
+  source [file join [file dirname [info script]] slack.tcl]
+  report_slow_slack route
+}

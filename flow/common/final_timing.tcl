@@ -15,6 +15,13 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# The timer sees the extracted wires only through a SPEF file
+set spef [file rootname $::env(LAYOUT_REPORT)].spef
+write_spef $spef
+read_spef $spef
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 set file $::env(LAYOUT_REPORT)
 set out [open $file w]
 foreach scene {slow fast} {

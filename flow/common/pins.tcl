@@ -43,7 +43,14 @@ proc pin_obstructions { block layer margin } {
              [$sbox yMin] > [$die yMin] + $margin && [$sbox yMax] < [$die yMax] - $margin } {
           continue
         }
-        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        # A wide strap needs more than the minimum spacing, so it keeps a
+        # pitch more to either side
+        set bloat 0
+        if { ![$sbox isVia] && min([$sbox getDX], [$sbox getDY]) > 2 * [$layer getWidth] } {
+          set bloat [$layer getPitch]
+        }
+        lappend boxes [list [expr { [$sbox xMin] - $bloat }] [expr { [$sbox yMin] - $bloat }] \
+          [expr { [$sbox xMax] + $bloat }] [expr { [$sbox yMax] + $bloat }]]
       }
     }
   }

@@ -24,7 +24,9 @@ export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 1.08
+# Rows stop 2.16 um short of an SRAM's sides, which leaves its pin wall, a pin
+# on every M4 track, room for the access wires and their vias
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
@@ -58,6 +60,7 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
+export ROUTED_HOLD_MARGIN    = 5
 
 # Finish. The fakeram views have no layout, so the GDS leaves them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,4 +1,5 @@
-# SRAM columns: part j in column j, bank 1 against the north edge, bank 0 below it
+# SRAM columns: part j in column j, bank 1 under the north margin, bank 0 below
+# it past the bank gap, both as the outline derivation set them
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -6,6 +7,14 @@ set core [$block getCoreArea]
 set core_x [expr { double([$core xMin]) / $dbu }]
 set core_top [expr { double([$core yMax]) / $dbu }]
 set column_pitch [expr { double([$core dx]) / $dbu / 4 }]
+
+set file [open $::env(REPORTS_DIR)/outline.rpt]
+set outline [read $file]
+close $file
+if { ![regexp {north margin\s+([0-9.]+) um} $outline -> north] ||
+     ![regexp {bank gap\s+([0-9.]+) um} $outline -> bank_gap] } {
+  utl::error FLW 512 "The outline report gives no north margin or bank gap."
+}
 
 set placed 0
 foreach inst [$block getInsts] {
@@ -18,7 +27,7 @@ foreach inst [$block getInsts] {
   }
   set height [expr { double([$master getHeight]) / $dbu }]
   set x [expr { $core_x + $part * $column_pitch }]
-  set y [expr { $core_top - (2 - $bank) * $height }]
+  set y [expr { $core_top - $north - (2 - $bank) * $height - ($bank == 0 ? $bank_gap : 0) }]
 
   # Mirrored, so that the pins face the channel to the east
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact

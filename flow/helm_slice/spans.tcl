@@ -1,5 +1,6 @@
 # Spans: column<j> is SRAM column j, channel<j> the channel east of it, sram and
-# strip the heights of the SRAM rows and of the south strip
+# strip the heights of the SRAM rows and of the south strip, north the height
+# from the middle of bank 1 to the north edge
 proc slice_span { edge span } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -7,6 +8,8 @@ proc slice_span { edge span } {
   set margin 0.5
   set columns {}
   set sram_bottom ""
+  set sram_top ""
+  set sram_height 0
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
@@ -17,6 +20,10 @@ proc slice_span { edge span } {
     if { $sram_bottom eq "" || [$box yMin] < $sram_bottom } {
       set sram_bottom [$box yMin]
     }
+    if { $sram_top eq "" || [$box yMax] > $sram_top } {
+      set sram_top [$box yMax]
+    }
+    set sram_height [$box dy]
   }
   if { [regexp {^column([0-9]+)$} $span -> part] } {
     lassign [dict get $columns $part] low high
@@ -26,6 +33,9 @@ proc slice_span { edge span } {
       [lindex [dict get $columns [expr { $part + 1 }]] 0] : [$die xMax] }]
   } elseif { $span eq "sram" } {
     set low $sram_bottom
+    set high [$die yMax]
+  } elseif { $span eq "north" } {
+    set low [expr { $sram_top - $sram_height / 2 }]
     set high [$die yMax]
   } elseif { $span eq "strip" } {
     set low [$die yMin]
