@@ -1,7 +1,7 @@
 # Further router calls while violations are left: each goes on from the
 # wires it finds, and the first call stops once its count no longer falls.
-# Where the level sets ROUTED_HOLD_MARGIN, hold is then repaired on the
-# extracted wires and the touched nets routed again.
+# Where the level sets ROUTED_HOLD_MARGIN, slew and hold are then repaired on
+# the extracted wires and the touched nets routed again.
 
 proc route_violations { report } {
   if { ![file exists $report] } {
@@ -43,6 +43,9 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   set_dont_use $::env(DONT_USE_CELLS)
   routed_wires $spef
   global_route -start_incremental
+  # Slew, capacitance and fanout on the extracted wires first: the slice's
+  # first sign-off found two long nets past the 320 ps slew limit.
+  repair_design
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
