@@ -37,3 +37,26 @@ ci-layout:
 ci-early:
 	signoff run signoff/helm_slice.toml --early $(BUILD)/layout/helm_slice/helm_slice_place.def
 	signoff run signoff/helm_cfg.toml --early $(BUILD)/synth/helm_cfg/helm_cfg.v
+
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
+# Each step is its own make call, so that later steps see the files that earlier ones wrote.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) synth-helm_slice synth-helm_cfg
+	$(MAKE) layout-helm_slice-final
+	$(MAKE) layout-helm_slice-views
+	$(MAKE) layout-helm_cfg-final
+	$(MAKE) layout-helm_cfg-views
+	signoff run signoff/helm_slice.toml
+	signoff run signoff/helm_cfg.toml
+	$(MAKE) -k checks
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+handoff:
+	$(MAKE) layout-helm_slice-views layout-helm_cfg-views
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/layout/$$level/final.gds $(BUILD)/layout/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
