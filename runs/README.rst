@@ -15,4 +15,7 @@ P2         helm_cfg    placement        +122.4      0          +28.5      -     
 P2 C1      helm_slice  clock tree       -149.7      -          -208.3     ~10,000     -      -          p2-hop-and-slice-route.rst
 P2 R4      helm_slice  global route     -26         -          -          793         -      -          p2-hop-and-slice-route.rst
 P2 pass2   helm_slice  detailed route   -3.9        -          -14.3      632         26     14,538     p2-hop-and-slice-route.rst
+P3 r11     helm_slice  final            +8.3        0          +4.9       0           0      14,418     p3-slice-routed.rst
+P3         helm_cfg    placement        +63.6       0          +51.7      -           -      -          p3-slice-routed.rst
+P4         helm_slice  sign-off PASS    +11.3       0          +0.3       0           0      14,418     p4-slice-signoff.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

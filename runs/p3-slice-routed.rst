@@ -35,17 +35,16 @@ on that unwired timing in r10 and undersized the fill bus (-209.4 ps); the
 post-route step is now a hold-only repair on extracted wires with a 5 ps
 margin.
 
-==========  =====================================  ==============  =============  ==============  ====  ====
-run         change                                 stage           WNS slow (ps)  hold (ps)       GR    DR
-==========  =====================================  ==============  =============  ==============  ====  ====
-r1          new floorplan                          global route    -3.4           fast -5.4 (CTS) 208   -
-r3          M3 reserve 10%                         detailed route  -3.5 (GR)      met             0     0
-r5          synthesis netlist                      final           +18.8          fast -8.5       5     0
-r7          halo 3.24 um                           final           unwired        unwired         0     3
-r10         repair on unwired timing               final           -209.4         fast -0.6       0     0
-r11         hold-only repair on extracted wires    final + views   +8.3           slow +27.4,     0     0
-                                                                                  fast +4.9
-==========  =====================================  ==============  =============  ==============  ====  ====
+=====  =====================================  ==============  =============  ======================  ====  ====
+run    change                                 stage           WNS slow (ps)  hold (ps)               GR    DR
+=====  =====================================  ==============  =============  ======================  ====  ====
+r1     new floorplan                          global route    -3.4           fast -5.4 at the tree   208   -
+r3     M3 reserve 10%                         detailed route  -3.5 (GR)      met                     0     0
+r5     synthesis netlist                      final           +18.8          fast -8.5               5     0
+r7     halo 3.24 um                           final           unwired        unwired                 0     3
+r10    repair on unwired timing               final           -209.4         fast -0.6               0     0
+r11    hold-only repair on extracted wires    final + views   +8.3           slow +27.4, fast +4.9   0     0
+=====  =====================================  ==============  =============  ======================  ====  ====
 
 GR is the global-route overflow and DR the router's violations. r11 has 133
 clock buffers and 1,550 hold buffers, an area of 14,418 um2, and register
@@ -53,7 +52,17 @@ clock latencies of 241 to 314 ps at the slow corner and 147 to 190 ps at the
 fast one (extracted, derates in). The whole flow takes 6 min 45 s from the
 netlist, 4 min 20 s of it in detailed routing.
 
+The top was placed again on the routed slice's views: WNS +63.6 ps at A0 and
++22.7 ps at B0, hold +51.7 ps, and the hop to slice 0 at +275.2 ps (A0) and
++234.3 ps (B0). The routed view now carries the slice's clock latency at its
+``clk`` pin (-236.4 ps) and 74.8 ps of setup, where the placed view had none.
+The worst path of the top is now its own logic
+(``u_loader.u_fifo.write_pointer[8]``).
+
 Not checked by this run: the sign-off command's own judgement, which is run P4.
 
 .. image:: p3-helm_slice-route.png
    :width: 600
+
+.. image:: p3-helm_cfg-place.png
+   :width: 700
