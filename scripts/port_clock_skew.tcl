@@ -36,7 +36,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if { $routed } {
+  # The timer sees extracted wires only once they are read back as SPEF
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(CHECK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
