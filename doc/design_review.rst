@@ -27,7 +27,7 @@ records in runs/.
        close in one cycle at B0.
      - Testbench check that all four quadrants carry the same context in
        every cycle (every run). Placed slack of the hop to slice 0 at the slow
-       corner (runs/ placement records).
+       corner: +275.2 ps at A0 and +234.3 ps at B0 (run P3).
    * - R2
      - The mask empties at cycle N+1 and the front end gets the array back at
        N+2, while the last epilog contexts reach ``cfg_word`` at N+2 to N+4,
@@ -126,7 +126,8 @@ records in runs/.
      - serious
      - Each slice registers ``rst_n`` at its east edge and distributes it in
        the next cycle.
-     - Reset paths in placed timing at both levels (runs/ placement records).
+     - Reset paths in timing at both levels: met in the slice's sign-off
+       (run P4) and in the top's placed timing (run P3).
    * - R13
      - Slice 0's clock crosses 870 um of M6 whose wire delay does not scale
        with the corner, against the top's own flops which do. Balanced at the
@@ -135,15 +136,18 @@ records in runs/.
      - The top is balanced at the slow corner against the slices' slow views,
        the fast corner's offset goes into the buses' hold budget, and the
        trunk has a double-width rule.
-     - Flat timing across the levels at both corners (open until the first
-       routed top).
+     - Flat timing across the levels at both corners (scripts/flat_timing.tcl;
+       open until the top is routed).
    * - R14
      - Port registers must lie within 5% of the period of their mean, 52.9 ps
        at A0 and 50.9 ps at B0. A0 can pass at 52 ps and the ECO cannot
        rebuild the tree for B0.
      - minor
      - A0's trees are held to 50.9 ps by the project's own skew check.
-     - Skew check on A0's routed databases (open until the first clock tree).
+     - The project's skew check at both corners: the slice's port registers
+       lie within -13.4 and +13.2 ps of their mean at the slow corner and -7.4
+       and +9.3 ps at the fast one (run P4);
+       the top is open until its clock tree is built.
    * - R15
      - The sign-off analysis adds the locked SRAM power to each SRAM's own
        Liberty power (about 2.7 mW at this clock), so each slice SRAM counts
@@ -151,8 +155,8 @@ records in runs/.
      - minor
      - The locked figures stay as the requirement states them, and the grid
        is sized for the larger totals. doc/plan.rst states the difference.
-     - The sign-off drop analysis at each level (open until the first routed
-       database).
+     - The sign-off drop analysis at each level: 0.51% in the slice (run P4,
+       limit 1.5%); the top is open.
    * - R16
      - A slice ``clk`` pin on the centre line lands over column 2's SRAM,
        which blocks M1 to M4, and ``ldst_in`` pins above the channels cannot
