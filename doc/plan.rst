@@ -229,5 +229,8 @@ B0                                RTL and floorplan are budgeted at 1,017 ps;
 Status
 ------
 
-The RTL is not frozen yet. Open items are listed in the README and in
-signoff/pending.
+The RTL is frozen at commit 4c63b12. The slice's whole sign-off at A0 called
+for no change to it, and the top's placement meets timing at both steppings'
+periods. From here on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit, and a change for B0 is a patch in eco/
+applied to a copy. Open items are listed in the README and in signoff/pending.
