@@ -68,7 +68,8 @@ $(LAYOUT_BUILD)/helm_cfg/quick/helm_cfg.v: $(LAYOUT_TOP_RTL) rtl/helm_config.vh 
 
 # Scripts of the stages after the floorplan, which must not rerun it
 LAYOUT_LATE_SCRIPTS := %place_post.tcl %repair_post.tcl %/global_place_skip_io_post.tcl %/hop.tcl %/hop_check.tcl \
-  %/repeaters.tcl %/global_route_pre.tcl
+  %/repeaters.tcl %/global_route_pre.tcl %/cts_pre.tcl %/cts_post.tcl %/clock_groups.tcl %/final_report_pre.tcl \
+  %/global_route_post.tcl
 
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
@@ -108,17 +109,18 @@ $(LAYOUT_BUILD)/$(1)/$(1)_place.png: $(LAYOUT_BUILD)/$(1)/$(1)_place.def
 
 # Clock tree from the repaired placement, which the stock flow would skip
 $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_repair_timing.odb \
-    flow/common/cts_pre.tcl flow/common/cts_post.tcl
+    flow/common/cts_pre.tcl flow/common/cts_post.tcl $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
+    $(if $(filter helm_cfg,$(1)),tools/layout_cts.tcl)
 	cp $$< $(call layout_results,$(1))/3_place.odb
 	$(call layout_flow,$(1)) do-cts
 
-$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_pre.tcl)
+$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl)
 	$(call layout_flow,$(1)) do-5_1_grt
 
 $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl
 	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb
+$(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb $(wildcard flow/$(1)/final_report_pre.tcl)
 	$(call layout_flow,$(1)) do-finish do-gds
 
 # Files for sign-off
@@ -140,7 +142,8 @@ $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib
 
 # Setup and hold of the routed level at both corners
 $(LAYOUT_BUILD)/$(1)/final_timing.txt: $(call layout_results,$(1))/6_final.odb flow/common/final_timing.tcl
-	LAYOUT_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_$(1))" LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(LAYOUT_LIBS_$(1))" \
+	LAYOUT_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_$(1))" \
+	  LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(or $(LAYOUT_FAST_LIBS_$(1)),$(LAYOUT_LIBS_$(1)))" \
 	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_REPORT=$$@ PLATFORM_DIR=$(LAYOUT_ASAP7) \
 	  $(LAYOUT_PNR) -exit -no_splash flow/common/final_timing.tcl > $(LAYOUT_BUILD)/$(1)/final_timing.log 2>&1 \
 	  || (tail -20 $(LAYOUT_BUILD)/$(1)/final_timing.log; exit 1)
@@ -178,15 +181,19 @@ LAYOUT_VIEWS_helm_cfg := $(LAYOUT_SLICE_VIEWS)/helm_slice.lef $(LAYOUT_SLICE_VIE
   $(LAYOUT_SLICE_VIEWS)/helm_slice_fast.lib
 LAYOUT_LIBS_helm_cfg := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakeram_256x64.lib \
   $(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib
+LAYOUT_FAST_LIBS_helm_cfg := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakeram_256x64.lib \
+  $(LAYOUT_SLICE_VIEWS)/helm_slice_fast.lib
 LAYOUT_LEFS_helm_cfg := $(LAYOUT_ASAP7)/lef/fakeram_256x128.lef $(LAYOUT_ASAP7)/lef/fakeram_256x64.lef \
   $(LAYOUT_SLICE_VIEWS)/helm_slice.lef
 
 # Ports keep their buffers, and the top's buses over the slices keep to M6 and
 # M7, in every placement step; the slice keeps its port buffers in the repair
-# after routing too
+# after routing too. The top's clock tree step gets the layout tool's own
+# settings first (tools/layout_cts.tcl), then the level's script.
 LAYOUT_HOOKS_helm_slice := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_ports.tcl \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/layout_ports.tcl
-LAYOUT_HOOKS_helm_cfg := $(foreach step,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL=$(CURDIR)/tools/layout_buses.tcl)
+LAYOUT_HOOKS_helm_cfg := $(foreach step,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL=$(CURDIR)/tools/layout_buses.tcl) \
+  PRE_CTS_TCL=$(CURDIR)/tools/layout_cts.tcl
 
 $(eval $(call layout_level,helm_slice))
 $(eval $(call layout_level,helm_cfg))
