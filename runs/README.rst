@@ -18,4 +18,8 @@ P2 pass2   helm_slice  detailed route   -3.9        -          -14.3      632   
 P3 r11     helm_slice  final            +8.3        0          +4.9       0           0      14,418     p3-slice-routed.rst
 P3         helm_cfg    placement        +63.6       0          +51.7      -           -      -          p3-slice-routed.rst
 P4         helm_slice  sign-off PASS    +11.3       0          +0.3       0           0      14,418     p4-slice-signoff.rst
+P5 T0      helm_cfg    global route     -825        -          -821       585         -      -          p5-top-clock-and-route.rst
+P5 R1      helm_cfg    detailed route   -282        -31,503    -24.9      14          114    -          p5-top-clock-and-route.rst
+P5 R5      helm_cfg    sign-off FAIL    -162.4      -3,973     met        11          0      126,003    p5-top-clock-and-route.rst
+P5 R8      helm_cfg    sign-off FAIL    +15.8       0          +4.2       558         0      126,017    p5-top-clock-and-route.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

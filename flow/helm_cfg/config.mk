@@ -50,5 +50,29 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/global_place_skip_io_post.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place_post.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place_repair_post.tcl
-export HOLD_SLACK_MARGIN             = 0
 export TNS_END_PERCENT               = 100
+
+# Clock tree in LVT BUFx12f, balanced at the slow corner against the slices'
+# insertion delay, which their views state. Leaves drive at most 20 registers
+# within 25 um: with the default 64, leaves in the crowded east strip drove
+# 43 registers over 100 um of wire. cts_post.tcl evens out the gated
+# subtrees, joins the SRAMs to the register tree, puts the trunk on M6 and M7
+# and repairs once the port budgets follow the tree.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 25
+export HOLD_SLACK_MARGIN      = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
+export ROUTED_HOLD_MARGIN    = 5
+
+# Finish. The slices' GDS is merged in; the fakeram views have no layout, so
+# their cells stay empty.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl
+export ADDITIONAL_GDS       = $(abspath $(SLICE_VIEWS)/../final.gds)
+export GDS_ALLOW_EMPTY      = fakeram.*
