@@ -26,7 +26,15 @@ Sign-off lines
     FAIL  ir           1 of 2 items passed
             fail drop/VSS: 2.0511 % (at most 1.5), 14.4 mV at u_slice1 (402.924, 63.72)
 
-The DRC, LVS and levels lines are given below as they ended.
+``lvs`` passed (7 of 7, by tracing the GDS's metal to the cells' pins, since
+the kit has no LVS deck). The DRC deck splits the top into 310 windows and had
+finished 33 of them after about 9 minutes, roughly two hours for all, so the
+run was stopped to land this work. The finished windows hold 12,646 markers,
+with classes such as M6.W.2 and V5.M6.AUX.2 among them; whether they go
+beyond a stock block's classes is for the next DRC run.
+So ``drc``, ``levels``, ``goals`` and ``record`` have
+no result for the top yet, and the run printed no verdict. The next whole run
+of the top leaves ``drc`` to a run of its own.
 
 Diagnosis and what followed
 ---------------------------
