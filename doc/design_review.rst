@@ -53,8 +53,9 @@ records in runs/.
        bank, a prefetch without a bank waits in the loader, and only a start
        may take a pending bank.
      - ``+test=prefetch`` and the workload's ``context_rate_pct`` and
-       ``kernel_load_cycles``. The runs at one and three banks are listed as
-       open in the README.
+       ``kernel_load_cycles``; the whole bench at one and three banks
+       (scripts/bench_banks.sh, in CI), where one bank shows a gap of 2,036
+       cycles between kernels against 6 at two banks.
    * - R5
      - A tag turns valid when the last part leaves the fill buffer, two
        register stages before the slice's SRAM. A start in the next cycle
