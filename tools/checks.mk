@@ -88,6 +88,38 @@ checks-reset-netlist:
 	    $(abspath $(CHECKS_RESET_BENCH)) --top reset_x_tb --seed 1 --threads $(CHECKS_THREADS) > sim.log 2>&1; \
 	  status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -qx 'RESET X PASS' sim.log
 
+# Reset pipeline on the synthesized netlists of both levels, linked as one
+# hierarchy: a synchronizer output reaches one ordinary flop, which alone feeds
+# the flops that fan the reset out
+CHECKS_RESET_SYNCHRONIZERS := *reset*stage2_n*
+
+.PHONY: checks-reset-pipeline
+checks-reset-pipeline:
+	rm -rf $(CHECKS_BUILD)/reset/pipeline
+	mkdir -p $(CHECKS_BUILD)/reset/pipeline
+	for level in $(LEVELS); do test -f $(SYNTH_BUILD)/$$level/$$level.v || { echo "FAIL reset_pipeline: no $(SYNTH_BUILD)/$$level/$$level.v"; exit 1; }; done
+	CHECK_TOP=helm_cfg CHECK_SYNCHRONIZERS='$(CHECKS_RESET_SYNCHRONIZERS)' \
+	  CHECK_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)" \
+	  CHECK_NETLISTS="$(foreach level,$(LEVELS),$(SYNTH_BUILD)/$(level)/$(level).v)" \
+	  CHECK_REPORT=$(CHECKS_BUILD)/reset/pipeline/report.txt \
+	  $(LAYOUT_PNR) -exit -no_splash tools/reset_pipeline.tcl > $(CHECKS_BUILD)/reset/pipeline/run.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/reset/pipeline/report.txt 2>/dev/null || tail -5 $(CHECKS_BUILD)/reset/pipeline/run.log; \
+	  test $$status -eq 0 && grep -q '^PASS reset_pipeline' $(CHECKS_BUILD)/reset/pipeline/report.txt
+
+# Event counter past 2^24 increments, so that each byte's carry flag is used.
+# The simulator had not finished 70,000 cycles of this bench in ten minutes, so
+# Verilator runs it.
+.PHONY: checks-counter
+checks-counter:
+	rm -rf $(CHECKS_BUILD)/counter
+	mkdir -p $(CHECKS_BUILD)/counter
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module counter_tb \
+	  rtl/helm_counter.v rtl/helm_clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v tests/cases/counter_tb.sv \
+	  --Mdir $(CHECKS_BUILD)/counter/obj -o counter > $(CHECKS_BUILD)/counter/build.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/counter/build.log; exit 1; }
+	timeout 1200 $(CHECKS_BUILD)/counter/obj/counter > $(CHECKS_BUILD)/counter/sim.log 2>&1; \
+	  status=$$?; tail -3 $(CHECKS_BUILD)/counter/sim.log; test $$status -eq 0 && grep -q '^COUNTER PASS' $(CHECKS_BUILD)/counter/sim.log
+
 # SLVT share of the newest database of each level
 CHECKS_SLVT_LIMIT_PCT := 35
 
@@ -180,4 +212,4 @@ $(eval $(call checks_flat,-placed,3_6_place_repair_timing,any))
 
 .PHONY: checks
 checks: $(foreach level,$(LEVELS),checks-scan-$(level) checks-slvt-$(level) checks-skew-$(level)) \
-  checks-reset-rtl checks-reset-netlist checks-utilization checks-flat-timing
+  checks-reset-rtl checks-reset-netlist checks-reset-pipeline checks-counter checks-utilization checks-flat-timing
