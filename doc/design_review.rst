@@ -167,3 +167,89 @@ records in runs/.
      - ``clk`` is on the east edge, and ``ldst_in`` and ``ldst_out`` sit on M5
        above and below the SRAM columns.
      - The CI floorplan check of pin sides and layers.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six more cases
+(R17 to R22). Each now has a directed test or a check, run on the design as it
+stood. Three showed real faults, which were fixed at their cause in the
+specification, the reference model and the RTL. The other three were already
+settled by the specification, and their tests pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R17
+     - The exit of an iteration comes back a round trip after its context was
+       issued. With II 1, eight stages and the exit in stage 1, the iteration
+       is in stage 7 by then, and clearing only up to the exit stage lets the
+       five iterations behind it run on, stores included.
+     - serious
+     - Fixed. The exit stage is the exit operation's own stage. The controller
+       counts the wraps of the six transitions since the exiting context and
+       clears every stage below the iteration's position, or the whole mask
+       once it has passed the last stage. The two masks are formed from flops
+       a cycle ahead, so ``array_exit`` still drives only a select.
+     - the ``exits`` run's last part (exits returned by an array model from the iteration in the
+       exit stage, at II 1, 2, 3 and 64, one past the last stage), with a model
+       check that no younger iteration survives an exit. The RTL before the
+       fix fails it at the first kernel.
+   * - R18
+     - A start that misses behind a bankless prefetch whose contexts fill the
+       FIFO, with every bank pending, deadlocks the loader.
+     - serious
+     - Already handled: such a start abandons the bankless prefetch of another
+       kernel, as the specification states.
+     - the ``exits`` run's last part (every bank pending, a full FIFO, then a start that misses)
+       and ``prefetch``.
+   * - R19
+     - A commit of a kernel whose bankless prefetch waits in the loader lets
+       the old contexts reach a bank. A commit while a start waits for its
+       load leaves that start without a done pulse.
+     - serious
+     - Already handled: the commit abandons a bankless prefetch of the same
+       kernel, and a start waiting on an abandoned load asks for a new one.
+     - the ``exits`` run's last part (both commits, with the next start checked against the new
+       descriptor) and ``rewrite``.
+   * - R20
+     - A core reset of a few cycles during an APB access that waits for its
+       acknowledge is missed by the APB side, and the bus hangs.
+     - serious
+     - Already handled: the core reset enters the APB domain through a
+       synchronizer that asserts asynchronously and holds until two APB edges
+       after release, so every pulse is seen and the access ends with
+       PSLVERR.
+     - ``resets`` (core resets of two and three cycles at three points of an
+       access that waits for its acknowledge).
+   * - R21
+     - The handback leaves before the last context's ``array_status`` can
+       arrive, so a fault on the final store is reported as success.
+     - serious
+     - Fixed. Exit and status are sampled one cycle after a context leaves
+       ``cfg_word``, when the array executes it. Status is taken from every
+       executed context, the last included, and the done pulse and the fall
+       of ``vliw_array_mode`` wait for it. The kernel gap grows from 6 to 7
+       cycles.
+     - the ``exits`` run's last part (a status from the kernel's last context only, which must
+       abort it) and ``abort``.
+   * - R22
+     - The synchronizer's asynchronous assertion reaches the synchronous
+       resets of many flops, which can see it at different edges and corrupt
+       a descriptor write.
+     - serious
+     - Fixed. Each synchronizer output enters one ordinary flop, and only a
+       second flop fans the reset out: the top's reset register and each
+       slice's east-edge register in the core domain, the APB side's reset
+       register and its view of the core reset in the APB domain. Resets
+       reach the outputs one edge later, and the APB domain leaves reset two
+       edges later.
+     - The reset pipeline check on the synthesized netlists (make
+       checks-reset-pipeline), which fails the netlist before the fix at all
+       three synchronizers.

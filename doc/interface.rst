@@ -75,7 +75,7 @@ bits       field            meaning
 31         reserved         reads as written
 37:32      ``ii_m1``        II minus 1
 41:38      ``stages_m1``    stage count minus 1
-45:42      ``exit_stage``   stage of the exit test, at most ``stages_m1``
+45:42      ``exit_stage``   stage of the exit operation, at most ``stages_m1``
 62:46      reserved         reads as written
 63         ``valid``        the descriptor may be loaded
 =========  ===============  =================================================
@@ -204,36 +204,57 @@ with no gap. From each issued state the next is:
    bit 0 is set (a new iteration enters) unless an exit has been accepted in
    this kernel, now or earlier. The base steps to ``(r+1) mod 8``.
 3. If an exit is accepted now, the iterations younger than the exiting one are
-   squashed. Without a wrap this clears mask bits 0 to E-1. On a wrap the shift
-   of step 2 comes first and the clear covers bits 0 to E, so that the exiting
-   iteration, now in stage E+1, is the youngest left.
+   squashed. The exit comes from the context issued six cycles before the
+   state being formed (see below), in which the exiting iteration was in stage
+   E. It has moved one stage on at every wrap since, so it is now in stage
+   E+w, where w counts the wraps of the six transitions from that context to
+   the new state, this one included. The clear covers mask bits 0 to E+w-1,
+   after the shift of step 2. If E+w is S or more, the exiting iteration has
+   left the pipeline and the whole mask is cleared.
 4. If a nonzero status is accepted now, the mask is cleared.
 
 The kernel ends when the mask becomes zero. Contexts already issued still reach
-``cfg_word``. Example: II 2, S 4, E 2, mask 1111 at index 1 with an exit
-accepted gives mask 1000 at index 0, and the kernel issues contexts 0 and 1
-once more with that mask before it ends.
+``cfg_word``. Example: II 2, S 4, E 1, the exit operation in context 1. The
+exiting iteration's context 1 is issued at cycle t with mask 0011, so the
+iteration is the one in stage 1. Its exit is sampled at the end of cycle t+5
+and forms the state of cycle t+6. The six transitions out of cycles t to t+5
+hold three wraps (out of the contexts 1 of cycles t, t+2 and t+4), so the
+iteration is in stage 4, past the last one, and the mask is cleared: its
+stages 2 and 3 were issued in cycles t+1 to t+4 already. With II 8 the same
+exit finds no wrap and clears bit 0 only, and the epilog issues the rest of
+stage 1 and then stages 2 and 3 of the exiting iteration and of the older
+ones.
 
 Array exit and status
 ~~~~~~~~~~~~~~~~~~~~~
 
-``array_exit`` and ``array_status`` are sampled at every edge. They are
-accepted at edge m only when ``cfg_valid`` is high in the cycle before edge m
-(a context of the running kernel is at the array) and the kernel has not yet
-ended. An accepted exit decides the context that enters the issue register at
-edge m itself. An exit is accepted at most once per kernel; later ones are
-ignored. An accepted nonzero status aborts the kernel, wins over an exit
-sampled at the same edge, and is recorded in ``ERROR``. Levels that are still
-high from an earlier kernel are therefore ignored until the next kernel's first
-context is at ``cfg_word``.
+The array captures ``cfg_word`` at the edge that ends a context's cycle at the
+pins and executes the context in the next cycle. It presents that context's
+``array_exit`` and ``array_status`` in the cycle of execution, and the block
+samples them at the edge that ends it, so a context issued in cycle t is
+answered at the end of cycle t+5. The round trip is fixed, since the kernels
+are scheduled for it.
+
+Exit and status are therefore accepted at edge m only when ``cfg_valid`` was
+high two cycles before edge m (the array executed a context of the running
+kernel in the cycle before edge m). A status is accepted from every executed
+context of the kernel, the last one included, until one aborts it. An exit is
+accepted only while the mask is not yet zero, and at most once per kernel;
+later ones are ignored. An accepted exit decides the context that enters the
+issue register at edge m itself. An accepted nonzero status aborts the kernel,
+wins over an exit sampled at the same edge, and is recorded in ``ERROR``.
+Levels that are still high from an earlier kernel are ignored until the next
+kernel's first context executes.
 
 Handback
 ~~~~~~~~
 
 ``vliw_array_mode`` is high exactly in the cycles in which ``cfg_valid`` is
-high. In the first cycle after a kernel's last context has left ``cfg_word``,
-``vliw_array_mode`` is low and ``vliw_done_valid`` is high for one cycle with
-the status. A start that fails pulses ``vliw_done_valid`` without raising
+high or the array executes a context, which is the cycle after each of them.
+In the first cycle after the array has executed a kernel's last context (two
+cycles after that context left ``cfg_word``), ``vliw_array_mode`` is low and
+``vliw_done_valid`` is high for one cycle with the status, which includes the
+last context's own ``array_status``. A start that fails pulses ``vliw_done_valid`` without raising
 ``vliw_array_mode``: with status 2 within 8 cycles of being taken when its tag
 is already failed, or of the failing beat; with status 3 within 8 cycles of the
 loader's descriptor read. Two done pulses are never in adjacent cycles. A prefetch never pulses ``vliw_done_valid``. Done pulses
@@ -461,23 +482,37 @@ Resets
 
 Each domain's reset is asserted asynchronously and released two edges of its
 own clock after its pin rises, by a synchronizer. With ``test_mode`` high the
-synchronizers are bypassed and the pins reset directly. Except in those
-synchronizers, all flops reset synchronously, and every clock gate is open
-while its domain is in reset.
+synchronizers are bypassed and the pins drive the flops behind them directly.
+Except in those synchronizers, all flops reset synchronously, and every clock
+gate is open while its domain is in reset.
+
+A synchronizer's output can fall at any moment, so it must never reach the
+synchronous resets of many flops, which would see its fall at different edges.
+It enters exactly one ordinary flop, and every flop behind that one is fed by
+it alone, so that the reset is fanned out only by flops timed to the clock. In
+the core domain the second stage is the top's own reset register and each
+slice's east-edge register, so the slices and the top leave reset together. In
+the APB domain the second stage is the APB side's reset register, and the core
+reset as the APB side sees it passes two flops as well. The project's reset
+pipeline check proves this on the synthesized netlists.
 
 Core reset alone (``rst_n`` low, APB running):
 
 - every core register returns to reset: no kernel runs, every tag is empty,
   the loader is idle, ``CTRL``, ``ERROR`` and the counters are 0;
 - ``cfg_valid``, ``vliw_array_mode``, ``vliw_done_valid``,
-  ``vliw_cmd_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the second
+  ``vliw_cmd_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the third
   edge after ``rst_n`` falls until the core is out of reset, and the slices'
-  enables at ``cfg_word`` are 0;
+  enables at ``cfg_word`` are 0. A pulse shorter than three cycles still resets
+  the core, since the synchronizer holds it until two edges after the pin
+  rises;
 - the descriptor table keeps its contents;
 - an APB access to a core register completes with ``apb_pslverr`` high and no
-  effect. The APB side sees the core leave reset up to 3 ``apb_clk`` edges
-  late, so an access that finds the core in reset waits up to 4 ``apb_clk``
-  cycles before it ends with the error; an access begun once
+  effect. The APB side sees the core leave reset up to 4 ``apb_clk`` edges
+  late, so an access that finds the core in reset waits up to 5 ``apb_clk``
+  cycles before it ends with the error. Any core reset, however short, is seen
+  there for at least one ``apb_clk`` edge, so an access that waits for its
+  acknowledge ends with the error and never hangs. An access begun once
   ``vliw_cmd_ready`` has risen completes normally. A ``DESC_HI`` write that had already crossed when the reset was
   asserted may or may not take effect. After its reset the core side takes no
   request until the APB side's request has been seen low;
@@ -485,14 +520,17 @@ Core reset alone (``rst_n`` low, APB running):
 - the AXI interconnect is reset with the core, so no beat of an earlier load
   arrives afterwards.
 
-The core is out of reset, and ``vliw_cmd_ready`` may rise, no earlier than 4
+The core is out of reset, and ``vliw_cmd_ready`` may rise, no earlier than 5
 edges after ``rst_n`` rises. A command accepted in the first cycle in which
 ``vliw_cmd_ready`` is high is handled as at any other time.
 
 APB reset alone (``apb_rst_n`` low, core running):
 
 - the staging register and the APB side of the crossing return to reset, and
-  ``apb_pready`` is low while the APB domain is in reset;
+  ``apb_pready`` is low from the third ``apb_clk`` edge after ``apb_rst_n``
+  falls until the domain is out of reset, 4 edges after ``apb_rst_n`` rises.
+  An access set up before then waits with ``apb_pready`` low and completes
+  normally once the domain is out of reset;
 - kernels, loads and core registers are not affected. A ``DESC_HI`` write
   already crossing may or may not take effect;
 - the first access after the reset ends completes normally.

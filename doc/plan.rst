@@ -69,9 +69,14 @@ plan a register that only some quadrants would see. The issue register drives
 all four slices directly, so the hop from the loop controller to slice 0 must
 close in one cycle at B0 (see Budgets).
 
-The top keeps its own 4-deep copy of the issue valid. It tells the controller
-when a context is at the array, which qualifies ``array_exit`` and
-``array_status`` and times the handback to the front end.
+The top keeps its own 5-deep copy of the issue valid. It tells the controller
+when the array executes a context, one cycle after the context is at
+``cfg_word``, which qualifies ``array_exit`` and ``array_status`` and times the
+handback to the front end. An exit therefore returns six cycles after its
+context was issued. By then the exiting iteration has moved one stage on at
+every wrap in between, so the controller keeps the wrap flags of the last four
+issued contexts and forms the clear masks for the exit from them a cycle
+ahead.
 
 Exit loop
 ---------
@@ -103,9 +108,12 @@ Each domain has its own reset synchronizer (asynchronous assert, release two
 edges later) behind a wrapper, and a third one brings the core reset into the
 APB domain so that APB accesses to core registers end with an error while the
 core is in reset. ``test_mode`` bypasses all three. Every other flop resets
-synchronously, because no ASAP7 scan flop has an asynchronous reset. Each
-slice registers its ``rst_n`` at the east edge and resets from that flop, so
-the reset takes one cycle to each slice and one inside it. Every clock gate is
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A
+synchronizer's output falls asynchronously, so it enters exactly one ordinary
+flop, and only the flops behind that one fan the reset out. In the core domain
+the first flop is in the top and drives the top's reset register and each
+slice's ``rst_n``, which the slice registers at its east edge and resets from,
+so the top and the slices leave reset at the same edge. Every clock gate is
 open while its domain is in reset, so that gated registers see the reset.
 
 Clock gates are the kit's ICG cell behind a wrapper with its test enable on
@@ -229,8 +237,11 @@ B0                                RTL and floorplan are budgeted at 1,017 ps;
 Status
 ------
 
-The RTL is frozen at commit 4c63b12. The slice's whole sign-off at A0 called
-for no change to it, and the top's placement meets timing at both steppings'
-periods. From here on, an RTL change needs a reason from a report, a review
+The RTL was frozen at commit 4c63b12. The slice's whole sign-off at A0 called
+for no change to it, and the top's placement met timing at both steppings'
+periods. A second review of the plan (R17 to R22 in the review table) then
+called for three changes to the top's RTL: the exit clear that follows the
+exiting iteration, the status of the last context in the handback, and the
+two-flop reset pipeline. The slice's RTL did not change. From here on, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and a change for B0 is a patch in eco/
 applied to a copy. Open items are listed in the README and in signoff/pending.

@@ -25,7 +25,8 @@ package helm_model_pkg;
   localparam int COMMIT_WINDOW = 170;
   localparam int FAIL_WINDOW = 8;
   localparam int DROP_SETTLE = 12;
-  localparam int RESET_ACCESS_CYCLES = 5;
+  localparam int RESET_ACCESS_CYCLES = 6;
+  localparam int APB_RESET_OUT = 4;
   localparam int RESET_OUT_MAX = 16;
   localparam int FIRST_ADDRESS_WAIT = 40;
   localparam int LOADER_STALL = 400;
@@ -252,6 +253,7 @@ package helm_model_pkg;
     logic [15:0] mask;
     int          rrb;
     bit          wrap;
+    int          wraps;
   } helm_issue_t;
 
   typedef struct {
@@ -446,6 +448,8 @@ package helm_model_pkg;
     int      last_done_kernel;
     longint  last_done_seen_cycle;
     longint  last_first_display;
+    longint  drain_until;
+    longint  drain_done;
     longint  last_start_latency;
     int      last_exit_index;
     int      last_exit_wraps;
@@ -481,7 +485,7 @@ package helm_model_pkg;
       loads_history = new();
       next_job_id = 1;
       core_state = CORE_RESET;
-      reset_out_min = 4;
+      reset_out_min = 5;
       reset_fall = 0;
       reset_rise = NEVER;
       reset_out = NEVER;
@@ -540,6 +544,8 @@ package helm_model_pkg;
       foreach (issue_ring[i])
         issue_ring[i].valid = 0;
       run_live = 0;
+      drain_until = -100;
+      drain_done = -100;
       last_done_cycle = -100;
       previous_done_valid = 0;
       done_queue.delete();
@@ -755,15 +761,19 @@ package helm_model_pkg;
 
     // Loop controller
 
-    function helm_issue_t next_issue(helm_issue_t s, bit exit_accepted, bit status_accepted);
+    // An exit sampled now comes from the context issued five cycles ago, and the exiting iteration has
+    // moved one stage on at every wrap since, this step's included. Every iteration below it is squashed.
+    function helm_issue_t next_issue(helm_issue_t s, bit exit_accepted, bit status_accepted, int wraps_behind = 0);
       helm_issue_t n;
       logic [16:0] m;
       logic [15:0] keep;
       bit wrap;
+      int exiting;
       wrap = (s.index == run.ii - 1);
       n.index = wrap ? 0 : s.index + 1;
       n.rrb = s.rrb;
       n.wrap = wrap;
+      n.wraps = s.wraps + (wrap ? 1 : 0);
       keep = 16'((17'h1 << run.stages) - 1);
       m = {1'b0, s.mask};
       if (wrap) begin
@@ -773,10 +783,10 @@ package helm_model_pkg;
         n.rrb = (s.rrb + 1) % 8;
       end
       if (exit_accepted) begin
-        if (wrap)
-          m = m & ~((17'h1 << (run.exit_stage + 1)) - 1);
-        else
-          m = m & ~((17'h1 << run.exit_stage) - 1);
+        exiting = run.exit_stage + wraps_behind + (wrap ? 1 : 0);
+        if (exiting > 16)
+          exiting = 16;
+        m = m & ~((17'h1 << exiting) - 1);
       end
       if (status_accepted)
         m = 0;
@@ -833,6 +843,9 @@ package helm_model_pkg;
       s.mask = 16'h1;
       s.rrb = 0;
       s.wrap = 0;
+      s.wraps = 0;
+      foreach (issue_ring[i])
+        issue_ring[i].valid = 0;
       for (int k = 0; k <= 4; k++) begin
         issue_ring[(now - 4 + k) & 7] = s;
         if (k < 4) begin
@@ -851,23 +864,44 @@ package helm_model_pkg;
       note($sformatf("kernel %0d first context, latency %0d", run.kernel, last_start_latency));
     endfunction
 
+    // The mask is empty. The last context is at cfg_word four cycles on and executes in the fifth, and its
+    // status, sampled at the end of that cycle, still goes into the done pulse of the cycle after.
     function void kernel_end();
       longint done_cycle;
       int b;
-      done_cycle = now + 5;
+      done_cycle = now + 6;
       run_live = 0;
+      drain_until = now + 5;
+      drain_done = done_cycle;
       b = run.bank;
       expect_done(done_cycle, done_cycle, run.aborted ? DONE_ABORT : DONE_EXIT, run.kernel, 1);
-      count_kernel(now + 1, done_cycle + 3);
+      count_kernel(now + 2, done_cycle + 3);
       if (tags[b].stale) begin
-        set_tag(b, TAG_EMPTY, now + 1, done_cycle + 3);
+        set_tag(b, TAG_EMPTY, now + 2, done_cycle + 3);
       end else begin
-        set_tag(b, TAG_LOADED, now + 1, done_cycle + 3);
+        set_tag(b, TAG_LOADED, now + 2, done_cycle + 3);
       end
-      tags[b].ready_lo = now + 1;
-      tags[b].ready_hi = now + 1;
+      tags[b].ready_lo = now + 2;
+      tags[b].ready_hi = now + 2;
       note($sformatf("kernel %0d ends, done at %0d", run.kernel, done_cycle));
-      assign_bankless(now + 1, done_cycle + 3);
+      assign_bankless(now + 2, done_cycle + 3);
+    endfunction
+
+    // Every iteration younger than the exiting one has left the mask
+    function void check_exit_squash(helm_issue_t executed, helm_issue_t upcoming);
+      int exiting;
+      exiting = iteration_of(executed, run.exit_stage);
+      for (int st = 0; st < 16; st++)
+        if (upcoming.mask[st] && iteration_of(upcoming, st) > exiting)
+          fail($sformatf("iteration %0d in stage %0d survives the exit of iteration %0d", iteration_of(upcoming, st),
+                         st, exiting));
+    endfunction
+
+    // A status taken while the last contexts execute turns the queued done into an abort
+    function void late_abort();
+      foreach (done_queue[i])
+        if (done_queue[i].is_run && done_queue[i].lo == drain_done)
+          done_queue[i].status = DONE_ABORT;
     endfunction
 
     // Loader completion paths
@@ -1353,8 +1387,8 @@ package helm_model_pkg;
       end
       if (pins.cfg_valid !== {4{shown.valid}})
         fail($sformatf("cfg_valid %b, expected %b", pins.cfg_valid, {4{shown.valid}}));
-      if (pins.array_mode !== shown.valid)
-        fail($sformatf("vliw_array_mode %b, expected %b", pins.array_mode, shown.valid));
+      if (pins.array_mode !== (shown.valid || issue_at(now - 5).valid))
+        fail($sformatf("vliw_array_mode %b, expected %b", pins.array_mode, shown.valid || issue_at(now - 5).valid));
       if (shown.valid) begin
         expected = shape_context(context_word(run.base + 31'(shown.index)), shown.mask, shown.rrb);
         if (pins.cfg_word !== expected)
@@ -1414,8 +1448,8 @@ package helm_model_pkg;
           stat_contexts += run.contexts;
           stat_span += run.last_display - run.first_display + 1;
           last_run_display = run.last_display;
-          if (run.last_display != now - 1)
-            fail("done pulse not in the first cycle after the last context");
+          if (run.last_display != now - 2)
+            fail("done pulse not in the first cycle after the last context executed");
         end
         void'(done_queue.pop_front());
       end else if (done_queue.size() > 0 && now >= done_queue[0].hi) begin
@@ -1463,29 +1497,49 @@ package helm_model_pkg;
       end
     endfunction
 
+    // Exit and status sampled now come from the context that the array executed in the cycle just ended,
+    // the one issued five cycles ago
     function void advance_issue();
       helm_issue_t current;
       helm_issue_t upcoming;
-      bit shown;
+      helm_issue_t executed;
       bit exit_accepted;
       bit status_accepted;
+      int behind;
       current = issue_at(now);
+      executed = issue_at(now - 5);
       upcoming.valid = 0;
       upcoming.index = 0;
       upcoming.mask = 0;
       upcoming.rrb = 0;
       upcoming.wrap = 0;
+      upcoming.wraps = 0;
+      if (!run_live && now <= drain_until && executed.valid && !run.aborted) begin
+        if (^pins.array_status === 1'bx)
+          fail("array_status unknown while a context executes");
+        if (pins.array_status !== 4'h0) begin
+          run.aborted = 1;
+          run.status_value = int'(pins.array_status);
+          set_error_bits(32'h2, 32'h000f_0000, {12'h0, pins.array_status, 16'h0}, now + 1, now + 6);
+          late_abort();
+        end
+      end
       if (run_live && current.valid) begin
-        shown = issue_at(now - 4).valid;
         exit_accepted = 0;
         status_accepted = 0;
-        if (shown) begin
+        if (executed.valid && !run.aborted) begin
           if (^pins.array_status === 1'bx || pins.array_exit === 1'bx)
-            fail("array_exit or array_status unknown while a context is at the array");
+            fail("array_exit or array_status unknown while a context executes");
           status_accepted = (pins.array_status !== 4'h0);
           exit_accepted = (pins.array_exit === 1'b1) && !run.exit_taken && !status_accepted;
         end
-        upcoming = next_issue(current, exit_accepted, status_accepted);
+        behind = 0;
+        for (int k = 0; k < 5; k++)
+          if (issue_at(now - k).wrap)
+            behind++;
+        upcoming = next_issue(current, exit_accepted, status_accepted, behind);
+        if (exit_accepted)
+          check_exit_squash(executed, upcoming);
         if (exit_accepted) begin
           run.exit_taken = 1;
           run.exit_index = current.index;
@@ -1586,7 +1640,7 @@ package helm_model_pkg;
         end
         core_state = CORE_RESET;
         ldst_valid_from = NEVER;
-        if (now >= reset_fall + 2) begin
+        if (now >= reset_fall + 3) begin
           check_reset_outputs();
           if (p.cmd_ready !== 1'b0)
             fail("vliw_cmd_ready high in reset");
@@ -1604,12 +1658,15 @@ package helm_model_pkg;
       if (core_state == CORE_RELEASING) begin
         if (p.cmd_valid === 1'b1 && p.cmd_ready === 1'b1 && now < reset_rise + reset_out_min)
           fail("command accepted before the core is out of reset");
+        // A pulse shorter than the reset's way to the registers ends before the outputs have fallen
         if (now < reset_rise + reset_out_min) begin
-          check_reset_outputs();
-          if (p.cmd_ready !== 1'b0)
-            fail("vliw_cmd_ready high before the core is out of reset");
-          if (p.rready !== 1'b0)
-            fail("axi_rready high before the core is out of reset");
+          if (now >= reset_fall + 3) begin
+            check_reset_outputs();
+            if (p.cmd_ready !== 1'b0)
+              fail("vliw_cmd_ready high before the core is out of reset");
+            if (p.rready !== 1'b0)
+              fail("axi_rready high before the core is out of reset");
+          end
           return;
         end
         if (p.rready === 1'b1)
@@ -1654,16 +1711,21 @@ package helm_model_pkg;
     endfunction
 
     function bit exit_acceptable_now();
-      return run_live && issue_at(now + 1).valid && issue_at(now - 3).valid && !run.exit_taken;
+      return run_live && issue_at(now + 1).valid && issue_at(now - 4).valid && !run.exit_taken && !run.aborted;
     endfunction
 
-    // Noise on array_exit and array_status must stay out of any cycle that could hold a first context
+    // Noise on array_exit and array_status must stay out of any cycle that could execute a first context
     function bit quiet_array_now();
-      return !(start_state == START_WAIT_FIRST && now + 1 >= first_lo && now + 1 <= first_hi);
+      return !(start_state == START_WAIT_FIRST && now >= first_lo && now <= first_hi);
     endfunction
 
     function bit status_acceptable_now();
-      return run_live && issue_at(now + 1).valid && issue_at(now - 3).valid;
+      return (run_live || now + 1 <= drain_until) && issue_at(now - 4).valid && !run.aborted;
+    endfunction
+
+    // Context of the iteration in stage s of an issued state
+    function int iteration_of(helm_issue_t s, int stage);
+      return s.wraps - stage;
     endfunction
 
     function bit core_out();
@@ -1815,7 +1877,8 @@ package helm_model_pkg;
     // Register kinds: 0 DESC_LO, 1 DESC_HI, 2 CTRL, 3 STATUS, 4 ERROR, 5 TAG, 6 KERNELS,
     // 7 CONTEXTS, 8 LOADS, 9 STAGE, 10 not in the map
     function void apb_complete(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
-                               logic error, longint t0, longint t1, int cycles, bit aborted);
+                               logic error, longint t0, longint t1, int cycles, bit aborted,
+                               bit apb_early = 0);
       int kind;
       int index;
       bit apb_domain;
@@ -1826,7 +1889,8 @@ package helm_model_pkg;
         return;
       end
       apb_domain = (kind == 10) || (kind == 9) || (kind == 0 && write);
-      if (apb_domain && cycles != 1)
+      // An access set up before the APB domain is out of reset waits for it, at most four cycles
+      if (apb_domain && cycles != 1 && !(apb_early && cycles <= APB_RESET_OUT))
         fail($sformatf("APB %s of %h took %0d access cycles, expected 1", write ? "write" : "read", address, cycles));
       if (!apb_domain && cycles < 2)
         fail($sformatf("APB %s of core register %h answered in its first access cycle", write ? "write" : "read",
@@ -1847,7 +1911,7 @@ package helm_model_pkg;
       end
 
       // Core domain. An access that meets the start of a core reset may end either way. One that finds
-      // the core in reset ends with PSLVERR after at most 4 waiting cycles, or completes if the core
+      // the core in reset ends with PSLVERR after at most 5 waiting cycles, or completes if the core
       // came out meanwhile. One begun after vliw_cmd_ready rose completes normally.
       if (reset_during(t0, t1)) begin
         if (write && kind == 1)

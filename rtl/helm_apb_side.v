@@ -47,12 +47,14 @@ module helm_apb_side (
         .q     (ack_seen)
     );
 
-    // Core reset as seen here, registered once more since the synchronizer asserts asynchronously. It is
-    // not reset with the APB domain, so the first access after an APB reset sees the core's true state.
+    // Core reset as seen here, through two more flops since the synchronizer asserts asynchronously. They
+    // are not reset with the APB domain, so the first access after an APB reset sees the core's true state.
+    reg core_seen;
     reg core_up;
 
     always @(posedge apb_clk) begin
-        core_up <= core_rst_n;
+        core_seen <= core_rst_n;
+        core_up <= core_seen;
     end
 
     // Decode
@@ -67,15 +69,15 @@ module helm_apb_side (
     wire       is_local = is_stage || is_staging_write;
     wire       is_core = (is_desc && !is_staging_write) || is_core_register;
 
-    // The core leaves reset a few core cycles after rst_n rises but is seen here up to three APB edges
+    // The core leaves reset a few core cycles after rst_n rises but is seen here up to four APB edges
     // later, so an access that finds the core in reset waits that long before it ends with PSLVERR.
     reg [1:0] state;
-    reg [1:0] down_cycles;
+    reg [2:0] down_cycles;
 
     always @(posedge apb_clk) begin
         if (!apb_rst_n) begin
             state <= IDLE;
-            down_cycles <= 2'd0;
+            down_cycles <= 3'd0;
             request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
@@ -107,7 +109,7 @@ module helm_apb_side (
                             apb_prdata <= 32'd0;
                         end else if (ack_seen || !core_up) begin
                             state <= PEND;
-                            down_cycles <= 2'd0;
+                            down_cycles <= 3'd0;
                         end else begin
                             state <= REQUEST;
                             request <= 1'b1;
@@ -118,13 +120,13 @@ module helm_apb_side (
                     if (core_up && !ack_seen) begin
                         state <= REQUEST;
                         request <= 1'b1;
-                    end else if (!core_up && down_cycles == 2'd3) begin
+                    end else if (!core_up && down_cycles == 3'd4) begin
                         state <= IDLE;
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         apb_prdata <= 32'd0;
                     end else if (!core_up) begin
-                        down_cycles <= down_cycles + 2'd1;
+                        down_cycles <= down_cycles + 3'd1;
                     end
                 end
                 default: begin

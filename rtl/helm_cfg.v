@@ -82,12 +82,22 @@ module helm_cfg (
         .rst_out_n (core_seen_n)
     );
 
-    // The slices take the synchronizer output and register it at their east edge. The top's own logic
-    // resets from one more register here, which drives its fanout and delays ready to the fourth edge.
+    // A synchronizer's output falls at any time, so it reaches exactly one ordinary flop, and only the
+    // second flop fans out as a synchronous reset. The slices register core_rst_first once more at their
+    // east edge, so that they leave reset together with the top's own logic.
+    reg core_rst_first;
     reg core_rst_q;
+    reg apb_rst_first;
+    reg apb_rst_q;
 
     always @(posedge clk) begin
-        core_rst_q <= core_sync_n;
+        core_rst_first <= core_sync_n;
+        core_rst_q <= core_rst_first;
+    end
+
+    always @(posedge apb_clk) begin
+        apb_rst_first <= apb_sync_n;
+        apb_rst_q <= apb_rst_first;
     end
 
     // Top chains, stitched in layout
@@ -329,7 +339,7 @@ module helm_cfg (
 
     helm_apb_side u_apb (
         .apb_clk      (apb_clk),
-        .apb_rst_n    (apb_sync_n),
+        .apb_rst_n    (apb_rst_q),
         .core_rst_n   (core_seen_n),
         .apb_psel     (apb_psel),
         .apb_penable  (apb_penable),
@@ -389,7 +399,7 @@ module helm_cfg (
     // Slices, quadrant 0 at the west end
     helm_slice u_slice0 (
         .clk              (clk),
-        .rst_n            (core_sync_n),
+        .rst_n            (core_rst_first),
         .issue_valid      (issue_valid),
         .issue_bank       (issue_bank),
         .issue_index      (issue_index),
@@ -411,7 +421,7 @@ module helm_cfg (
 
     helm_slice u_slice1 (
         .clk              (clk),
-        .rst_n            (core_sync_n),
+        .rst_n            (core_rst_first),
         .issue_valid      (issue_valid),
         .issue_bank       (issue_bank),
         .issue_index      (issue_index),
@@ -433,7 +443,7 @@ module helm_cfg (
 
     helm_slice u_slice2 (
         .clk              (clk),
-        .rst_n            (core_sync_n),
+        .rst_n            (core_rst_first),
         .issue_valid      (issue_valid),
         .issue_bank       (issue_bank),
         .issue_index      (issue_index),
@@ -455,7 +465,7 @@ module helm_cfg (
 
     helm_slice u_slice3 (
         .clk              (clk),
-        .rst_n            (core_sync_n),
+        .rst_n            (core_rst_first),
         .issue_valid      (issue_valid),
         .issue_bank       (issue_bank),
         .issue_index      (issue_index),

@@ -3,8 +3,8 @@
 // that needs a load) can take it, and a prefetch that finds the loader holding a bankless one is dropped.
 // The slot launches a resident kernel from its tag or waits for its load. While a kernel runs, the issue
 // register steps through its contexts, and array_exit only selects between two next states formed from the
-// controller's own flops. A four-deep copy of the issue valid tells when a context is at the array, which
-// qualifies exit and status and times the handback.
+// controller's own flops. A five-deep copy of the issue valid tells when the array executes a context, one
+// cycle after it is at cfg_word, which qualifies exit and status and times the handback.
 `include "helm_config.vh"
 
 module helm_loop_ctrl (
@@ -168,9 +168,9 @@ module helm_loop_ctrl (
     // would keep out the start that frees one. A bank granted in this cycle makes the loader banked.
     wire prefetch_drop = prefetch_miss && load_bankless && !(|choose_hit);
 
-    // Kernel end, when its last context has left the slices
-    reg  [4:1] valid_pipe;
-    wire       kernel_end = slot_run && valid_pipe[4] && !valid_pipe[3];
+    // Kernel end, when the array has executed its last context and returned that context's status
+    reg  [5:1] valid_pipe;
+    wire       kernel_end = slot_run && valid_pipe[5] && !valid_pipe[4];
 
     // Tag and loader requests
     assign run_set = start_launch || wait_launch;
@@ -207,7 +207,8 @@ module helm_loop_ctrl (
     end
 
     // Kernel slot and handback
-    reg aborted;
+    reg  aborted;
+    wire take_abort;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -230,7 +231,7 @@ module helm_loop_ctrl (
 
             done_valid <= kernel_end || wait_fail || wait_invalid;
             if (kernel_end) begin
-                done_status <= {1'b0, aborted};
+                done_status <= {1'b0, aborted || take_abort};
             end else if (wait_fail) begin
                 done_status <= 2'd2;
             end else if (wait_invalid) begin
@@ -259,19 +260,34 @@ module helm_loop_ctrl (
 
     reg        launch;
     reg [5:0]  run_ii_m1;
+    reg [3:0]  run_exit_stage;
     reg [15:1] run_keep;
     reg [15:0] run_clear_nowrap;
     reg [15:1] run_clear_wrap;
     integer    s;
+
+    // The exiting iteration's context was issued six cycles before the context that its exit decides, and
+    // each wrap since then has moved it one stage on. Its stage is therefore the exit stage plus the wraps
+    // of the last six issued contexts, the current one included, and every younger iteration lies below it.
+    // Exits are taken only once the kernel's first context executes, so the history and the exit stage
+    // need no care in the cycles after a launch.
+    reg  [4:1] wrap_history;
+    wire       wrap;
+    wire       local_wrap;
+    wire [2:0] wraps_behind = {2'd0, wrap_history[1]} + {2'd0, wrap_history[2]} + {2'd0, wrap_history[3]} +
+                              {2'd0, wrap_history[4]};
+    wire [4:0] exiting_stage = {1'b0, run_exit_stage} + {2'd0, wraps_behind};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             launch <= 1'b0;
             run_number <= 2'd0;
             run_ii_m1 <= 6'd0;
+            run_exit_stage <= 4'd0;
             run_keep <= 15'd0;
             run_clear_nowrap <= 16'd0;
             run_clear_wrap <= 15'd0;
+            wrap_history <= 4'd0;
         end else begin
             launch <= run_set;
             if (run_set) begin
@@ -279,14 +295,18 @@ module helm_loop_ctrl (
             end
             if (launch) begin
                 run_ii_m1 <= launch_ii_m1;
-                for (s = 0; s < 16; s = s + 1) begin
-                    run_clear_nowrap[s] <= s >= launch_exit_stage;
-                end
+                run_exit_stage <= launch_exit_stage;
                 // Bit 0 of a shifted mask is always clear, so these masks start at bit 1
                 for (s = 1; s < 16; s = s + 1) begin
                     run_keep[s] <= s <= launch_stages_m1;
-                    run_clear_wrap[s] <= s > launch_exit_stage;
                 end
+            end
+            wrap_history <= launch ? 4'd0 : {wrap_history[3:1], local_wrap};
+            for (s = 0; s < 16; s = s + 1) begin
+                run_clear_nowrap[s] <= local_wrap ? s > exiting_stage : s >= exiting_stage;
+            end
+            for (s = 1; s < 16; s = s + 1) begin
+                run_clear_wrap[s] <= local_wrap ? s - 1 > exiting_stage : s > exiting_stage;
             end
         end
     end
@@ -300,7 +320,8 @@ module helm_loop_ctrl (
     reg        accept;
     reg        accept_exit;
 
-    wire        wrap = local_index == run_ii_m1;
+    assign      wrap = local_index == run_ii_m1;
+    assign      local_wrap = local_valid && wrap;
     wire [15:0] shifted = {local_mask[14:0] & run_keep, 1'b0};
     wire [15:0] stay_step = wrap ? (shifted | {15'd0, !exit_seen}) : local_mask;
     wire [15:0] exit_step = wrap ? (shifted & {run_clear_wrap, 1'b0}) : (local_mask & run_clear_nowrap);
@@ -309,21 +330,21 @@ module helm_loop_ctrl (
     wire        stay_valid = |stay_mask;
     wire        exit_valid = |exit_mask;
     wire        stay_seen = !launch && exit_seen;
-    wire        stay_accept = valid_pipe[3] && stay_valid;
-    wire        exit_accept = valid_pipe[3] && exit_valid;
-    wire        stay_accept_exit = stay_accept && !stay_seen;
+    wire        stay_aborted = !launch && aborted;
+    wire        stay_accept_exit = valid_pipe[4] && stay_valid && !stay_seen && !stay_aborted;
 
     wire [5:0]  index_next = launch ? 6'd0 : (local_valid ? (wrap ? 6'd0 : local_index + 6'd1) : local_index);
     wire [2:0]  rrb_next = launch ? 3'd0 : (local_valid ? local_rrb + {2'd0, wrap} : local_rrb);
 
     // The exit and status pins reach only these selects, so the loop closes in one cycle
     wire take_exit = array_exit && accept_exit;
-    wire take_abort = |array_status && accept;
+    assign take_abort = |array_status && accept;
 
+    // Status is taken from every executed context of the kernel, the last one included, until one aborts it
     wire [15:0] mask_next = take_abort ? 16'd0 : (take_exit ? exit_mask : stay_mask);
     wire        valid_next = !take_abort && (take_exit ? exit_valid : stay_valid);
     wire        seen_next = take_exit || stay_seen;
-    wire        accept_next = !take_abort && (take_exit ? exit_accept : stay_accept);
+    wire        accept_next = !take_abort && !stay_aborted && valid_pipe[4];
     wire        accept_exit_next = !take_abort && !take_exit && stay_accept_exit;
 
     always @(posedge clk) begin
@@ -358,16 +379,20 @@ module helm_loop_ctrl (
         end
     end
 
-    // Copy of the slices' valid pipeline
+    // Copy of the slices' valid pipeline, one stage on for the array's own register
+    reg mode;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid_pipe <= 4'd0;
+            valid_pipe <= 5'd0;
+            mode <= 1'b0;
         end else begin
-            valid_pipe <= {valid_pipe[3:1], local_valid};
+            valid_pipe <= {valid_pipe[4:1], local_valid};
+            mode <= valid_pipe[3] || valid_pipe[4];
         end
     end
 
-    assign array_mode = valid_pipe[4];
+    assign array_mode = mode;
     assign context_issued = valid_pipe[1];
 
     // Abort record
@@ -379,11 +404,7 @@ module helm_loop_ctrl (
         end else begin
             abort_event <= take_abort;
             abort_status <= array_status;
-            if (launch) begin
-                aborted <= 1'b0;
-            end else if (abort_event) begin
-                aborted <= 1'b1;
-            end
+            aborted <= stay_aborted || take_abort;
         end
     end
 

@@ -26,7 +26,14 @@ package helm_bench_pkg;
     bit         status_hold;
     bit         status_noise;
 
+    // Array that answers the contexts it executes: an exit from the iteration in the kernel's exit stage
+    // at one context index, and a status from the kernel's last context
+    int         array_exit_index;
+    int         array_exit_iteration;
+    logic [3:0] array_last_status;
+
     int          starts_issued;
+    int          apb_out_edges;
     int          kernel_version[256];
     logic [63:0] kernel_descriptor[256];
 
@@ -47,6 +54,9 @@ package helm_bench_pkg;
       status_wraps = 0;
       status_hold = 0;
       status_noise = 0;
+      array_exit_index = -1;
+      array_exit_iteration = 0;
+      array_last_status = 0;
       starts_issued = 0;
       foreach (kernel_version[k])
         kernel_version[k] = 0;
@@ -164,6 +174,8 @@ package helm_bench_pkg;
       status_wraps = 0;
       status_hold = 0;
       status_value = 0;
+      array_exit_index = -1;
+      array_last_status = 0;
     endtask
 
     task plan_exit(int index, int wraps);
@@ -182,11 +194,13 @@ package helm_bench_pkg;
       bit     aborted;
       int     kind;
       int     index;
+      bit     early;
       logic [31:0] r;
       if (!chained) begin
         @(posedge vif.apb_clk);
         #(DRIVE);
       end
+      early = apb_out_edges < APB_RESET_OUT;
       vif.apb_psel = 1;
       vif.apb_penable = 0;
       vif.apb_pwrite = write;
@@ -225,7 +239,7 @@ package helm_bench_pkg;
       vif.apb_pwrite = r[0];
       vif.apb_paddr = r[27:16];
       vif.apb_pwdata = rng.word();
-      model.apb_complete(write, address, wdata, rdata, error, t0, model.now + 1, cycles, aborted);
+      model.apb_complete(write, address, wdata, rdata, error, t0, model.now + 1, cycles, aborted, early);
     endtask
 
     task apb_write(logic [11:0] address, logic [31:0] data);
@@ -496,6 +510,8 @@ package helm_bench_pkg;
       start(64);
       wait_done();
       clear_array();
+      wait_quiet();
+      review_cases();
     endtask
 
     // Aborts by array_status, alone, with an exit, and held across kernel switches
@@ -521,13 +537,13 @@ package helm_bench_pkg;
       scenario(model.last_done_status == DONE_ABORT, "abort in steady state");
 
       // abort in the epilog, after the exit
-      plan_exit(3, 4);
+      plan_exit(1, 4);
       status_value = 4'h6;
-      status_index = 1;
-      status_wraps = 5;
+      status_index = 3;
+      status_wraps = 4;
       start(70);
       wait_done();
-      scenario(model.last_done_status == DONE_ABORT && model.last_exit_index == 3, "abort after an exit");
+      scenario(model.last_done_status == DONE_ABORT && model.last_exit_index == 1, "abort after an exit");
 
       // status and exit at the same edge: the status wins
       plan_exit(2, 3);
@@ -1408,16 +1424,16 @@ package helm_bench_pkg;
       apb_peek(12'(8 * 103));
       apb_peek(12'(8 * 103 + 4));
 
-      // A core reset of two cycles while a core register access waits for its acknowledge: the core
-      // is out again before the request falls, and takes no request until it has seen it low
-      for (int i = 0; i < 3; i++) begin
+      // A core reset of two or three cycles while a core register access waits for its acknowledge: the
+      // core is out again before the request falls, and takes no request until it has seen it low
+      for (int i = 0; i < 6; i++) begin
         fork
           apb_access(0, 12'(12'h820 + 4 * i), 0, data, error);
           begin
             repeat (2) @(posedge vif.apb_clk);
-            #(0.3 + 2.5 * i);
+            #(0.3 + 2.5 * (i % 3));
             vif.rst_n = 0;
-            tick(2);
+            tick(2 + i / 3);
             vif.rst_n = 1;
           end
         join
@@ -1430,7 +1446,7 @@ package helm_bench_pkg;
 
       // Test mode hands the reset pins to the domains without their synchronizers
       vif.test_mode = 1;
-      model.reset_out_min = 2;
+      model.reset_out_min = 3;
       tick(4);
       vif.rst_n = 0;
       tick(6);
@@ -1444,8 +1460,130 @@ package helm_bench_pkg;
       start(103);
       wait_done();
       vif.test_mode = 0;
-      model.reset_out_min = 4;
+      model.reset_out_min = 5;
       exit_noise = 0;
+    endtask
+
+    // Cases from the second review of the plan, run at the end of the exits run: an exit that comes back
+    // from the array a round trip after its iteration's context was issued, a status from the last
+    // context, a bankless prefetch ahead of a start that misses, and descriptor commits against a waiting
+    // prefetch or start
+    task review_cases();
+      int count;
+      int loads;
+      int kernel;
+
+      // Exits that come back from the iteration in the exit stage, at II 1, 2, 3 and 64
+      define_kernel(110, 1, 8, 1);
+      define_kernel(111, 2, 4, 2);
+      define_kernel(112, 3, 6, 0);
+      define_kernel(113, 64, 3, 1);
+      define_kernel(114, 1, 3, 2);
+      array_exit_index = 0;
+      array_exit_iteration = 9;
+      start(110);
+      wait_done();
+      scenario(model.last_done_status == DONE_EXIT, "II 1 exit from stage 1");
+      array_exit_index = 1;
+      array_exit_iteration = 5;
+      start(111);
+      wait_done();
+      array_exit_index = 2;
+      array_exit_iteration = 3;
+      start(112);
+      wait_done();
+      array_exit_index = 40;
+      array_exit_iteration = 1;
+      start(113);
+      wait_done();
+      array_exit_index = 0;
+      array_exit_iteration = 0;
+      start(114);
+      wait_done();
+      clear_array();
+
+      // A fault on the last context of the epilog
+      array_last_status = 4'h6;
+      plan_exit(3, 2);
+      start(111);
+      wait_done();
+      scenario(model.last_done_status == DONE_ABORT, "status of the last context aborts the kernel");
+      clear_array();
+      plan_exit(0, 4);
+      start(110);
+      wait_done();
+      scenario(model.last_done_status == DONE_EXIT, "next kernel after a late status");
+      clear_array();
+
+      // Every bank pending and a bankless prefetch with a full FIFO: a start that misses still runs
+      wait_quiet();
+      for (int b = 0; b < banks; b++) begin
+        define_kernel(120 + b, 2, 1, 0);
+        prefetch(120 + b);
+        wait_tag(b, TAG_PENDING, 120 + b);
+      end
+      define_kernel(118, 40, 2, 1);
+      define_kernel(119, 5, 2, 1);
+      prefetch(118);
+      while (model.job_bursts(118) < 32 && !finished)
+        tick();
+      tick(200);
+      scenario(model.job_bank(118) == -1 && model.job_bursts(118) == 32, "bankless prefetch with a full FIFO");
+      count = model.loads_abandoned;
+      plan_exit(2, 1);
+      start(119);
+      wait_done();
+      scenario(model.last_done_kernel == 119 && model.last_done_status == DONE_EXIT, "start that misses behind a bankless prefetch");
+      scenario(model.loads_abandoned == count + 1, "the bankless prefetch is abandoned");
+      clear_array();
+
+      // A commit of a bankless prefetch's kernel while another kernel runs: the old contexts never reach
+      // a bank, and the next start loads the new descriptor
+      wait_quiet();
+      for (int b = 0; b < banks; b++) begin
+        define_kernel(120 + b, 2, 1, 0);
+        prefetch(120 + b);
+        wait_tag(b, TAG_PENDING, 120 + b);
+      end
+      start(120);
+      wait_first_context();
+      define_kernel(118, 40, 2, 1);
+      prefetch(118);
+      while (model.job_bursts(118) < 32 && !finished)
+        tick();
+      tick(100);
+      scenario(model.job_bank(118) == -1, "bankless prefetch before the commit");
+      define_kernel(118, 20, 3, 2);
+      tick(50);
+      plan_exit(1, 1);
+      wait_done();
+      clear_array();
+      tick(100);
+      scenario(model.resident_bank(118) == -1, "no bank holds the committed kernel's old contexts");
+      loads = model.loads_completed;
+      plan_exit(7, 3);
+      start(118);
+      wait_done();
+      scenario(model.run.ii == 20 && model.loads_completed == loads + 1, "start after the commit loads the new descriptor");
+      clear_array();
+
+      // A commit while a start that missed waits for its load: the load is abandoned and the start loads
+      // the new descriptor and ends with its done pulse
+      wait_quiet();
+      kernel = 125;
+      define_kernel(kernel, 64, 2, 1);
+      count = model.loads_abandoned;
+      plan_exit(5, 1);
+      start(kernel);
+      while (model.job_bursts(kernel) < 10 && !finished)
+        tick();
+      define_kernel(kernel, 12, 2, 1);
+      wait_done();
+      scenario(model.last_done_kernel == kernel && model.last_done_status == DONE_EXIT && model.run.ii == 12,
+               "start waiting on a load whose descriptor was committed");
+      scenario(model.loads_abandoned == count + 1, "the stale load is abandoned");
+      clear_array();
+      read_all_registers();
     endtask
 
     // One trial of the load-time search: does a start accepted this many cycles
@@ -1467,6 +1605,7 @@ package helm_bench_pkg;
 
     // Sustained workload: every next kernel is prefetched while the current one runs
     task test_workload();
+      int  kernel;
       int  low;
       int  high;
       int  middle;
@@ -1529,6 +1668,21 @@ package helm_bench_pkg;
       $display("FIGURE start_latency_cycles %0d", latency);
       scenario(latency == 6, "start latency of a resident kernel");
       read_all_registers();
+
+      // Loads past 255, so that the low byte of every counter wraps into the next
+      for (int k = 0; k <= banks; k++)
+        define_kernel(56 + k, 1, 1, 0);
+      plan_exit(0, 0);
+      for (int n = 0; n < 260 && !finished; n++) begin
+        kernel = 56;
+        while (model.resident_bank(kernel) >= 0)
+          kernel++;
+        start(kernel);
+        wait_done();
+      end
+      clear_array();
+      read_all_registers();
+      scenario(model.loads_count > 255, "loads past 255");
     endtask
 
     // A prefetch without a bank waits for one forever when nothing runs: start its kernel

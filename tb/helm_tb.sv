@@ -188,17 +188,21 @@ module helm_tb;
   int apb_reset_edges = 0;
 
   always @(posedge bus.apb_clk) begin
-    if (bus.apb_rst_n !== 1'b1)
+    if (bus.apb_rst_n !== 1'b1) begin
       apb_reset_edges++;
-    else
+      bench.apb_out_edges = 0;
+    end else begin
       apb_reset_edges = 0;
-    if (apb_reset_edges >= 2 && bus.apb_pready !== 1'b0)
+      bench.apb_out_edges++;
+    end
+    if (apb_reset_edges >= 4 && bus.apb_pready !== 1'b0)
       model.fail("apb_pready high in APB reset");
   end
 
   // Array model and load/store traffic, driven a little after each edge
   always @(posedge bus.clk) begin
     helm_issue_t s;
+    helm_issue_t executing;
     logic        exit_drive;
     logic [3:0]  status_drive;
     logic [31:0] r;
@@ -218,6 +222,15 @@ module helm_tb;
       r = noise.word();
       status_drive = r[3:0] | 4'h1;
     end
+    // The context that the array executes in the coming cycle, and whether it is the kernel's last
+    executing = model.issue_at(model.now - 4);
+    if (bench.array_exit_index >= 0 && model.exit_acceptable_now() && executing.valid &&
+        executing.index == bench.array_exit_index && executing.mask[model.run.exit_stage] &&
+        model.iteration_of(executing, model.run.exit_stage) == bench.array_exit_iteration)
+      exit_drive = 1;
+    if (bench.array_last_status != 4'h0 && model.status_acceptable_now() && executing.valid &&
+        !model.issue_at(model.now - 3).valid)
+      status_drive = bench.array_last_status;
     bus.array_exit = exit_drive;
     bus.array_status = status_drive;
     for (int i = 0; i < 32; i++)
