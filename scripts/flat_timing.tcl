@@ -59,6 +59,24 @@ foreach path $::env(CHECK_BLOCK_PATHS) {
 }
 read_spef $::env(CHECK_TOP_SPEF)
 
+# Port budgets count from the top's own registers, as in the top's timing, its
+# sign-off and its timing view, where each slice is a macro. Flat, the slices'
+# registers joined the mean and moved the reference of every port 20 ps
+# earlier at the fast corner (run P6), which read as hold misses at the input
+# registers. all_registers leaves them out while the SDC is read.
+proc inside_block { pin } {
+  foreach path $::env(CHECK_BLOCK_PATHS) {
+    if { [string match $path/* [get_full_name $pin]] } {
+      return 1
+    }
+  }
+  return 0
+}
+rename all_registers all_registers_flat
+proc all_registers { args } {
+  lmap pin [all_registers_flat {*}$args] { if { [inside_block $pin] } continue; set pin }
+}
+
 # Trees are built once the levels are routed; a placed run times ideal clocks
 set ::clock_tree_built $extracted
 read_sdc $::env(CHECK_SDC)
@@ -66,8 +84,28 @@ if { $extracted } {
   set_propagated_clock [all_clocks]
 }
 
+# Reference pins, which must be the top's own
+set references {}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  set at [lsearch -exact $words -reference_pin]
+  if { $at < 0 } {
+    lappend references "[get_name $clock] ideal"
+    continue
+  }
+  set pin [lindex $words $at+1]
+  if { [inside_block $pin] } {
+    puts "FAIL flat_timing: the port reference of [get_name $clock] lies inside a block, at [get_full_name $pin]"
+    exit 1
+  }
+  lappend references "[get_name $clock] [get_full_name $pin]"
+}
+rename all_registers {}
+rename all_registers_flat all_registers
+
 set report [open $::env(CHECK_REPORT) w]
 puts $report "mode $::env(CHECK_MODE), parasitics [join $stages { and }], clocks [expr { $extracted ? {propagated} : {ideal} }]"
+puts $report "port references: [join $references {, }]"
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   set setup_wns [expr { [sta::worst_slack_scene $scene max] / 1e-12 }]
