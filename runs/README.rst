@@ -23,4 +23,5 @@ P5 R1      helm_cfg    detailed route   -282        -31,503    -24.9      14    
 P5 R5      helm_cfg    sign-off FAIL    -162.4      -3,973     met        11          0      126,003    p5-top-clock-and-route.rst
 P5 R8      helm_cfg    sign-off FAIL    +15.8       0          +4.2       558         0      126,017    p5-top-clock-and-route.rst
 P6         helm_cfg    sign-off FAIL    +15.8       0          +4.2       -           0      126,017    p6-top-signoff.rst
+P7         helm_cfg    sign-off, part   +53.5       0          +8.0       582         0      125,847    p7-top-grid-and-clock-tree.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

@@ -1,4 +1,5 @@
-# Clock wires priced as M5, stronger clock gates, SRAMs off the tree
+# Clock wires priced as M5, stronger clock gates, no placement regions, SRAMs
+# off the tree
 
 source [file join [file dirname [info script]] .. common cts_pre.tcl]
 
@@ -7,6 +8,18 @@ source [file join [file dirname [info script]] .. common cts_pre.tcl]
 # are on the dont-use list, so they are sized here by hand.
 foreach gate [get_cells -quiet -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
   replace_cell $gate ICGx4_ASAP7_75t_R
+}
+
+# The placement regions act as fences: the legalizer keeps every cell outside
+# their groups out of them, so the tree's buffers piled up in the two pockets
+# beside the descriptor table, up to 100 um from their registers. They are
+# dropped here, once placement has used them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # The tree builder would hang the three SRAMs on the slices' early macro tree,

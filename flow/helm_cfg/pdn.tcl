@@ -13,7 +13,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.16
+# The first M8 pair lies 5.4 um above the core edge, so that a VSS strap
+# crosses the south end of the slices and a VDD strap their north end. At
+# 2.16 um the lowest VSS strap fell short of the slices, whose VSS straps then
+# hung 19 um below their first via stack.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
