@@ -117,7 +117,9 @@ $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_rep
 $(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl)
 	$(call layout_flow,$(1)) do-5_1_grt
 
-$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl
+LAYOUT_EXTRACT := flow/common/routed_wires.tcl flow/common/extract.tcl
+
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl $(LAYOUT_EXTRACT)
 	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb $(wildcard flow/$(1)/final_report_pre.tcl)
@@ -131,7 +133,7 @@ $(LAYOUT_BUILD)/$(1)/final.def: $(call layout_results,$(1))/6_final.odb
 # Views of the level as far as it has come, one corner a session: the routed
 # level with its extracted wires, else the repaired placement
 $(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(or $(wildcard $(call layout_results,$(1))/6_final.odb),$(call layout_results,$(1))/3_6_place_repair_timing.odb) \
-    $(call layout_sdc,$(1)) flow/common/abstract.tcl
+    $(call layout_sdc,$(1)) flow/common/abstract.tcl $(LAYOUT_EXTRACT)
 	mkdir -p $$(@D)
 	LAYOUT_LIBS="$$(if $$(filter slow,$$*),$(LAYOUT_SLOW_LIBS),$$(if $$(filter typical,$$*),$(LAYOUT_TYPICAL_LIBS),$(LAYOUT_FAST_LIBS))) $(LAYOUT_LIBS_$(1))" \
 	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_VIEWS=$$(@D) LAYOUT_CORNER=$$* \
@@ -141,7 +143,7 @@ $(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(or $(wildcard $(call layout_results,$(1
 $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib
 
 # Setup and hold of the routed level at both corners
-$(LAYOUT_BUILD)/$(1)/final_timing.txt: $(call layout_results,$(1))/6_final.odb flow/common/final_timing.tcl
+$(LAYOUT_BUILD)/$(1)/final_timing.txt: $(call layout_results,$(1))/6_final.odb flow/common/final_timing.tcl $(LAYOUT_EXTRACT)
 	LAYOUT_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_$(1))" \
 	  LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(or $(LAYOUT_FAST_LIBS_$(1)),$(LAYOUT_LIBS_$(1)))" \
 	  LAYOUT_DB=$$< LAYOUT_SDC=$(call layout_sdc,$(1)) LAYOUT_REPORT=$$@ PLATFORM_DIR=$(LAYOUT_ASAP7) \
