@@ -15,12 +15,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set design [[ord::get_db_block] getName]
 set views $::env(LAYOUT_VIEWS)
 
-# The timer sees the extracted wires only through a SPEF file
 if { $routed } {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef [file join $views $design.spef]
-  read_spef [file join $views $design.spef]
+  source [file join [file dirname [info script]] routed_wires.tcl]
+  extracted_wires [file join $views $design.spef] $::env(PLATFORM_DIR)/rcx_patterns.rules
   # The port reference follows the clock arrivals on these wires
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]

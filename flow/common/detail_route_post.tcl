@@ -1,7 +1,8 @@
 # Further router calls while violations are left: each goes on from the
 # wires it finds, and the first call stops once its count no longer falls.
-# Where the level sets ROUTED_HOLD_MARGIN, slew and hold are then repaired on
-# the extracted wires and the touched nets routed again.
+# Where the level sets ROUTED_HOLD_MARGIN, slew and hold (and setup, with
+# ROUTED_SETUP_MARGIN) are then repaired on the extracted wires and the
+# touched nets routed again.
 
 proc route_violations { report } {
   if { ![file exists $report] } {
@@ -24,15 +25,14 @@ proc route_clean { report } {
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 route_clean $report
 
-# Hold repair on the routed wires. The extraction reaches the timer through a
-# SPEF file, and the port budgets are read again on it, since the SDC written
-# after the clock tree keeps the register then at the mean clock arrival as
-# the reference of every port. Repaired on estimated wires alone, the routed
-# slice missed hold at the fast corner by up to 9 ps.
+# Hold repair on the routed wires. The port budgets are read again on them,
+# since the SDC written after the clock tree keeps the register then at the
+# mean clock arrival as the reference of every port. Repaired on estimated
+# wires alone, the routed slice missed hold at the fast corner by up to 9 ps.
+source [file join [file dirname [info script]] routed_wires.tcl]
+
 proc routed_wires { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  extracted_wires $spef $::env(RCX_RULES)
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
@@ -47,6 +47,13 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   # first sign-off found two long nets past the 320 ps slew limit.
   repair_design
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  # Padding hold here can take setup under its margin on the fill bus, so
+  # setup is repaired next, and the few ends that this takes under the hold
+  # margin are padded again.
+  if { [info exists ::env(ROUTED_SETUP_MARGIN)] } {
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5

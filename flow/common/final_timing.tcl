@@ -13,12 +13,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# The timer sees the extracted wires only through a SPEF file
-set spef [file rootname $::env(LAYOUT_REPORT)].spef
-write_spef $spef
-read_spef $spef
+source [file join [file dirname [info script]] routed_wires.tcl]
+extracted_wires [file rootname $::env(LAYOUT_REPORT)].spef $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 

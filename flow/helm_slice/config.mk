@@ -60,7 +60,13 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
-export ROUTED_HOLD_MARGIN    = 5
+# Hold is padded to 10 ps at the fast corner on the extracted wires, since
+# flat timing of the top reads hold inside the slice 4 to 6 ps worse than the
+# slice alone. The 5 ps on estimated wires after the tree stays, because 10 ps
+# there left fill bus ends with 30 ps of hold and short of setup. Setup is
+# then repaired to 8 ps, as the routed hold buffers left it at 4 ps.
+export ROUTED_HOLD_MARGIN    = 10
+export ROUTED_SETUP_MARGIN   = 8
 
 # Finish. The fakeram views have no layout, so the GDS leaves them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*
