@@ -106,19 +106,18 @@ checks-reset-pipeline:
 	  status=$$?; cat $(CHECKS_BUILD)/reset/pipeline/report.txt 2>/dev/null || tail -5 $(CHECKS_BUILD)/reset/pipeline/run.log; \
 	  test $$status -eq 0 && grep -q '^PASS reset_pipeline' $(CHECKS_BUILD)/reset/pipeline/report.txt
 
-# Event counter past 2^24 increments, so that each byte's carry flag is used.
-# The simulator had not finished 70,000 cycles of this bench in ten minutes, so
-# Verilator runs it.
+# Event counter across the carries into each byte, from reset and from loaded
+# values
+CHECKS_COUNTER_SOURCES := rtl/helm_counter.v rtl/helm_clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
+
 .PHONY: checks-counter
 checks-counter:
 	rm -rf $(CHECKS_BUILD)/counter
 	mkdir -p $(CHECKS_BUILD)/counter
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module counter_tb \
-	  rtl/helm_counter.v rtl/helm_clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v tests/cases/counter_tb.sv \
-	  --Mdir $(CHECKS_BUILD)/counter/obj -o counter > $(CHECKS_BUILD)/counter/build.log 2>&1 \
-	  || { tail -5 $(CHECKS_BUILD)/counter/build.log; exit 1; }
-	timeout 1200 $(CHECKS_BUILD)/counter/obj/counter > $(CHECKS_BUILD)/counter/sim.log 2>&1; \
-	  status=$$?; tail -3 $(CHECKS_BUILD)/counter/sim.log; test $$status -eq 0 && grep -q '^COUNTER PASS' $(CHECKS_BUILD)/counter/sim.log
+	cd $(CHECKS_BUILD)/counter && ulimit -v $(CHECKS_MEMORY_KB) && \
+	  timeout 600 poppy sim $(abspath $(or $(CHECKS_COUNTER_RTL),$(CHECKS_COUNTER_SOURCES)) tests/cases/counter_tb.sv) \
+	    --top counter_tb --seed 1 --threads 2 > sim.log 2>&1; \
+	  status=$$?; tail -2 sim.log; test $$status -eq 0 && grep -qx 'COUNTER PASS' sim.log
 
 # SLVT share of the newest database of each level
 CHECKS_SLVT_LIMIT_PCT := 35
