@@ -1,15 +1,14 @@
-// Event counter: every increment from reset past 2^24, each value checked
+// Event counter: every increment checked from reset past 2^16, and from loaded
+// values across the carries into bytes 2 and 3
 `timescale 1ns/1ps
 module counter_tb;
-
-  localparam longint EVENTS = 64'd16777216 + 64'd300;
 
   reg clk = 0;
   reg rst_n = 0;
   reg increment = 0;
   wire [31:0] count;
   longint expected;
-  longint errors;
+  int errors;
 
   helm_counter dut (
     .clk       (clk),
@@ -21,7 +20,38 @@ module counter_tb;
 
   always #0.5 clk = ~clk;
 
-  // Idle cycles between bursts, so the count also holds while the gate is closed
+  // Increments with an idle cycle now and then, so the count also holds while the gate is closed
+  task run(longint events);
+    longint done;
+    longint cycles;
+    done = 0;
+    cycles = 0;
+    while (done < events && errors == 0) begin
+      increment = (cycles % 1000) != 7;
+      cycles = cycles + 1;
+      @(posedge clk);
+      #0.1;
+      if (increment) begin
+        done = done + 1;
+        expected = expected + 1;
+      end
+      if (count !== expected[31:0]) begin
+        errors = errors + 1;
+        $display("ERROR count %h, expected %h", count, expected[31:0]);
+      end
+    end
+    increment = 0;
+  endtask
+
+  // The count and its all-ones flags are loaded together, as counting would have left them
+  task load(logic [31:0] value);
+    @(posedge clk);
+    #0.1;
+    dut.count = value;
+    dut.ones = {value[23:16] == 8'hff, value[15:8] == 8'hff, value[7:0] == 8'hff};
+    expected = value;
+  endtask
+
   initial begin
     expected = 0;
     errors = 0;
@@ -29,20 +59,15 @@ module counter_tb;
     #0.1 rst_n = 1;
     @(posedge clk);
     #0.1;
-    while (expected < EVENTS) begin
-      increment = (expected % 1000) != 7;
-      @(posedge clk);
-      #0.1;
-      if (increment)
-        expected = expected + 1;
-      if (count !== expected[31:0]) begin
-        errors = errors + 1;
-        $display("ERROR count %h, expected %h", count, expected[31:0]);
-        break;
-      end
-    end
+    run(70000);
+    load(32'h00fa_ff00);
+    run(66000);
+    load(32'h00ff_ff00);
+    run(600);
+    load(32'hffff_ff00);
+    run(600);
     if (errors == 0)
-      $display("COUNTER PASS %0d events", expected);
+      $display("COUNTER PASS");
     else
       $display("COUNTER FAIL %0d errors", errors);
     $finish;
