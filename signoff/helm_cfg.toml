@@ -74,15 +74,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "accesses are 32 bits wide, so the byte address bits 1:0 are ignored, as the specification states"
 
 # Clock-domain crossings
-# The slices are macros here, so the check cannot see that each slice takes its rst_n into one
-# east-edge register (rst_n_q) and resets from that register; the slice's own sign-off judges it.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
-modes = ["func"]
-reason = "the synchronized core reset enters each slice's east-edge reset register, inside the hardened slice"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]

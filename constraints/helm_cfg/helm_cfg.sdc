@@ -133,6 +133,9 @@ if {$sdc_mode eq "func"} {
     set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
     set_input_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] [get_ports apb_rst_n]
     set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+    # With test_mode high the pins pass around the synchronizers, whose outputs then reach nothing, so
+    # the release of the synchronizers' own flops is not timed in this mode.
+    set_false_path -hold -from [get_ports {rst_n apb_rst_n}] -to [get_pins -quiet {*reset*stage*_n*/RESETN}]
 }
 
 # Crossings between the core and APB domains
