@@ -138,8 +138,9 @@ records in runs/.
        the fast corner's offset goes into the buses' hold budget, and the
        trunk has a double-width rule.
      - Flat timing across the levels at both corners (scripts/flat_timing.tcl):
-       setup met, hold at the fast corner -11.1 ps on the top's input
-       registers and slice 3's ``ldst_in`` stage (run P6, open).
+       setup +64.8 ps at the slow corner and hold +8.6 ps at the fast one
+       (run P8). Run P6's hold misses came from a port reference that the
+       flat script took from the slices' registers.
    * - R14
      - Port registers must lie within 5% of the period of their mean, 52.9 ps
        at A0 and 50.9 ps at B0. A0 can pass at 52 ps and the ECO cannot
@@ -147,9 +148,9 @@ records in runs/.
      - minor
      - A0's trees are held to 50.9 ps by the project's own skew check.
      - The project's skew check at both corners: the slice's port registers
-       lie within -13.4 and +13.2 ps of their mean at the slow corner and -7.4
-       and +9.3 ps at the fast one (run P4); the top's within -17.6 and
-       +30.3 ps (run P6).
+       lie within -13.3 and +13.2 ps of their mean at the slow corner and -7.4
+       and +9.3 ps at the fast one, the top's within -9.5 and +15.7 ps (run
+       P8).
    * - R15
      - The sign-off analysis adds the locked SRAM power to each SRAM's own
        Liberty power (about 2.7 mW at this clock), so each slice SRAM counts
@@ -157,8 +158,8 @@ records in runs/.
      - minor
      - The locked figures stay as the requirement states them, and the grid
        is sized for the larger totals. doc/plan.rst states the difference.
-     - The sign-off drop analysis at each level: 0.51% in the slice (run P4,
-       limit 1.5%); at the top VDD passes and VSS reads 2.05% (run P6, open).
+     - The sign-off drop analysis at each level: 0.51% in the slice and 1.05%
+       at the top (run P8, limit 1.5% each).
    * - R16
      - A slice ``clk`` pin on the centre line lands over column 2's SRAM,
        which blocks M1 to M4, and ``ldst_in`` pins above the channels cannot

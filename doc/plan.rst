@@ -242,6 +242,7 @@ for no change to it, and the top's placement met timing at both steppings'
 periods. A second review of the plan (R17 to R22 in the review table) then
 called for three changes to the top's RTL: the exit clear that follows the
 exiting iteration, the status of the last context in the handback, and the
-two-flop reset pipeline. The slice's RTL did not change. From here on, an RTL change needs a reason from a report, a review
+two-flop reset pipeline. The slice's RTL did not change, and the RTL is frozen
+again at commit 65f1063. From here on, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and a change for B0 is a patch in eco/
 applied to a copy. Open items are listed in the README and in signoff/pending.
