@@ -107,8 +107,17 @@ Open and unchecked
   variants; the best cut the count to 21, but the router's repair pushed the
   neighbouring hops over (worst 481 ps), and repeated rounds made it worse.
   The scan-enable misses were not studied.
-- ``drc``: the deck's run on this layout is a run of its own, recorded
-  separately.
+- ``drc``, run on its own (``--only drc -j 6``, 60 minutes on 310 of the
+  die's 1,547 windows)::
+
+      OPEN  drc          3 of 5 items passed, 3602 s
+              fail rule/M6.W.2: 994 of 'Max. vertical width of M6 : 640nm' at (1113.13, 93.96) ...
+              fail rule/V7.M7.EN.1: 27 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+              note: 90073 markers lie in 16 rules that stock blocks break too, and are not judged
+
+  Every marker of the two classes lies at a via stack of the grid between the
+  M5 straps and the 1.6 um M8 straps, at x of 1,107.7, 1,113.1 and
+  1,118.5 um; the M6 pads of those stacks are 1.54 um tall.
 - The slice's mutation survivors above, and the top's three (a read clock
   gate forced open, the ``LOADS`` counter's byte-1 flag compared with a wrong
   constant, and a ``down_cycles`` load that no later state reads), are changes
