@@ -12,6 +12,7 @@ all: place
 -include tools/layout.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/eco.mk
 
 # Continuous integration: function checks, the slice through global placement, equivalence, early sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -48,7 +49,9 @@ signoff:
 	$(MAKE) layout-helm_slice-views
 	$(MAKE) layout-helm_cfg-final
 	$(MAKE) layout-helm_cfg-views
+	$(MAKE) eco-helm_slice-b0 eco-helm_slice-b0-views
 	signoff run signoff/helm_slice.toml
+	signoff run signoff/helm_slice_b0.toml
 	signoff run signoff/helm_cfg.toml
 	$(MAKE) -k checks
 

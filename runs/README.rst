@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something; each has a record beside this table.
 Slack is at the slow corner unless a column says otherwise, with the A0 period
-of 1,058.2 ps. Hold is at the slow corner before the clock tree and at the
-fast corner after it. A dash means the run did not reach that figure.
+of 1,058.2 ps, or B0's 1,017.25 ps where the run names B0. Hold is at the slow
+corner before the clock tree and at the fast corner after it. A dash means the
+run did not reach that figure.
 
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
 run        level       stage reached    WNS (ps)    TNS (ps)   hold (ps)  overflow    DRC    area um2   record
@@ -24,4 +25,5 @@ P5 R5      helm_cfg    sign-off FAIL    -162.4      -3,973     met        11    
 P5 R8      helm_cfg    sign-off FAIL    +15.8       0          +4.2       558         0      126,017    p5-top-clock-and-route.rst
 P6         helm_cfg    sign-off FAIL    +15.8       0          +4.2       -           0      126,017    p6-top-signoff.rst
 P7         helm_cfg    sign-off, part   +53.5       0          +8.0       582         0      125,847    p7-top-grid-and-clock-tree.rst
+P9 B0      helm_slice  sign-off PASS    +8.1        0          +10.0      -           0      14,450     p9-slice-b0.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
