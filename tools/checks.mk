@@ -189,7 +189,7 @@ checks-flat-timing$(1):
 	  database=$$$$($(call checks_database,$$$$level,$(2))); \
 	  test -n "$$$$database" || { echo "FAIL flat_timing: no $(2) database of $$$$level as new as its placement"; exit 1; }; \
 	  libs="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)"; \
-	  CHECK_DB=$$$$database CHECK_LIBS="$$$$libs" PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  CHECK_DB=$$$$database CHECK_LIBS="$$$$libs" PLATFORM_DIR=$(LAYOUT_ASAP7) LAYOUT_LIBS=$(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib \
 	  CHECK_NETLIST=$(CHECKS_BUILD)/flat$(1)/$$$$level.v CHECK_SPEF=$(CHECKS_BUILD)/flat$(1)/$$$$level.spef \
 	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/level_parasitics.tcl \
 	    > $(CHECKS_BUILD)/flat$(1)/$$$$level.log 2>&1 || { tail -5 $(CHECKS_BUILD)/flat$(1)/$$$$level.log; exit 1; }; \
@@ -208,6 +208,36 @@ endef
 
 $(eval $(call checks_flat,,6_final,extracted))
 $(eval $(call checks_flat,-placed,3_6_place_repair_timing,any))
+
+# Flat timing at B0: the slice after its ECO rounds in every placement, the top
+# as routed for A0, the SDC at the B0 period
+CHECKS_B0_DATABASES := helm_slice=$(BUILD)/eco/helm_slice_b0/results/asap7/helm_slice/base/6_final.odb \
+  helm_cfg=$(call layout_results,helm_cfg)/6_final.odb
+
+.PHONY: checks-flat-timing-b0
+checks-flat-timing-b0:
+	rm -rf $(CHECKS_BUILD)/flat-b0
+	mkdir -p $(CHECKS_BUILD)/flat-b0
+	for entry in $(CHECKS_B0_DATABASES); do \
+	  level=$${entry%%=*}; database=$${entry#*=}; \
+	  test -f $$database || { echo "FAIL flat_timing: no $$database"; exit 1; }; \
+	  CHECK_DB=$$database CHECK_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)" PLATFORM_DIR=$(LAYOUT_ASAP7) \
+	  LAYOUT_LIBS=$(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib \
+	  CHECK_NETLIST=$(CHECKS_BUILD)/flat-b0/$$level.v CHECK_SPEF=$(CHECKS_BUILD)/flat-b0/$$level.spef \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/level_parasitics.tcl \
+	    > $(CHECKS_BUILD)/flat-b0/$$level.log 2>&1 || { tail -5 $(CHECKS_BUILD)/flat-b0/$$level.log; exit 1; }; \
+	  grep -h 'level_parasitics' $(CHECKS_BUILD)/flat-b0/$$level.log; \
+	done
+	failed=0; for mode in func shift; do \
+	  CORE_PERIOD_PS=1017.25 \
+	  CHECK_TOP=helm_cfg CHECK_TOP_NETLIST=$(CHECKS_BUILD)/flat-b0/helm_cfg.v CHECK_TOP_SPEF=$(CHECKS_BUILD)/flat-b0/helm_cfg.spef \
+	  CHECK_BLOCK_NETLIST=$(CHECKS_BUILD)/flat-b0/helm_slice.v CHECK_BLOCK_SPEF=$(CHECKS_BUILD)/flat-b0/helm_slice.spef \
+	  CHECK_BLOCK_PATHS="$(CHECKS_FLAT_SLICES)" CHECK_MODE=$$mode CHECK_SDC=constraints/helm_cfg/$$mode.sdc \
+	  CHECK_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS)" CHECK_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(CHECKS_SRAM_LIBS)" \
+	  CHECK_REPORT=$(CHECKS_BUILD)/flat-b0/$$mode.txt CHECK_REQUIRE=extracted \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat-b0/$$mode.log 2>&1 \
+	  || failed=1; grep -h '^func\|^shift\|flat_timing\|^note' $(CHECKS_BUILD)/flat-b0/$$mode.log; \
+	done; exit $$failed
 
 .PHONY: checks
 checks: $(foreach level,$(LEVELS),checks-scan-$(level) checks-slvt-$(level) checks-skew-$(level)) \
