@@ -21,10 +21,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Routed wires are extracted as sign-off extracts them, in OpenROAD
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(CHECK_SPEF)
+  source [file join [file dirname [info script]] .. flow common routed_wires.tcl]
+  extracted_wires $::env(CHECK_SPEF) $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
 }
