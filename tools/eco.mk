@@ -111,3 +111,15 @@ $(ECO_B0)/helm_slice_b0_route.png: $(ECO_B0)/final.def
 eco-helm_slice-b0: $(ECO_B0)/final.def $(ECO_B0)/final_timing.txt $(ECO_B0)/helm_slice_b0_route.png eco-helm_slice-b0-equiv
 eco-helm_slice-b0-equiv: $(foreach round,$(ECO_B0_ROUNDS),$(ECO_B0)/equiv/$(round)/verdict.txt)
 eco-helm_slice-b0-views: $(foreach corner,slow typical fast,$(ECO_B0)/views/helm_slice_$(corner).lib)
+
+# B0 of the top: A0's routed top meets the B0 period against the slice's B0
+# views with no round of its own, so its B0 layout is a copy of A0's
+ECO_TOP_B0 := $(BUILD)/eco/helm_cfg_b0
+
+$(ECO_TOP_B0)/final.def: $(LAYOUT_BUILD)/helm_cfg/final.def
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(LAYOUT_BUILD)/helm_cfg/final.gds $(ECO_TOP_B0)/final.gds
+
+.PHONY: eco-helm_cfg-b0
+eco-helm_cfg-b0: $(ECO_TOP_B0)/final.def
