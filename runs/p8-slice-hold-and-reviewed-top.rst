@@ -97,6 +97,22 @@ port-register skew (top -9.5 / +15.7 ps, slice -13.3 / +13.2 ps of the mean,
 window 50.9 ps) and flat timing (setup +64.8 ps at SS, hold +8.6 ps at FF in
 func, and both met in shift).
 
+Whole run of the top
+--------------------
+
+With both fixes committed (commit 8ad87fe), the top's whole run with
+``--record`` (``-j 10``, 70 minutes) on the same layout ended::
+
+    PASS  slack        42 of 42 items passed
+    OPEN  electrical   7 of 13 items passed   (51 pins at SS, worst 545 ps)
+    OPEN  drc          3 of 5 items passed    (M6.W.2 994, V7.M7.EN.1 27)
+    figures: ... power_mw=221.08 period_ns=1.0582 setup_slack_ns=0.069789 hold_slack_ns=0.008524
+    SIGNOFF OPEN helm_cfg (not signed off): 27 passed; open: drc, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv. With the flat timing script reading
+OpenROAD's extraction (commit 3534432), flat timing on these databases reads
+setup +69.7 ps at SS and hold +6.9 ps at FF, and passes in both modes.
+
 Open and unchecked
 ------------------
 

@@ -1,4 +1,21 @@
 name,figure,value
+helm_cfg,bench_context_rate_pct,100
+helm_cfg,bench_kernel_gap_cycles,7
+helm_cfg,bench_kernel_load_cycles,2089
+helm_cfg,bench_start_latency_cycles,6
+helm_cfg,cell_area_um2,2407.41
+helm_cfg,core_area_um2,145096
+helm_cfg,die_area_um2,150298
+helm_cfg,excepted_endpoints,472
+helm_cfg,exceptions,8
+helm_cfg,hold_slack_ns,0.008524
+helm_cfg,max_delays_ns,11.0582
+helm_cfg,period_ns,1.0582
+helm_cfg,power_mw,221.08
+helm_cfg,setup_slack_ns,0.069789
+helm_cfg,synth_cells,5182
+helm_cfg,timed_endpoints,20985
+helm_cfg,wire_length_um,474387
 helm_slice,bench_context_rate_pct,100
 helm_slice,bench_kernel_gap_cycles,7
 helm_slice,bench_kernel_load_cycles,2089
@@ -15,3 +32,19 @@ helm_slice,setup_slack_ns,0.007575
 helm_slice,synth_cells,7189
 helm_slice,timed_endpoints,18408
 helm_slice,wire_length_um,367127
+helm_slice_b0,bench_context_rate_pct,100
+helm_slice_b0,bench_kernel_gap_cycles,7
+helm_slice_b0,bench_kernel_load_cycles,2089
+helm_slice_b0,bench_start_latency_cycles,6
+helm_slice_b0,cell_area_um2,1885.59
+helm_slice_b0,core_area_um2,28743.8
+helm_slice_b0,die_area_um2,29969.9
+helm_slice_b0,excepted_endpoints,0
+helm_slice_b0,exceptions,1
+helm_slice_b0,hold_slack_ns,0.009969
+helm_slice_b0,period_ns,1.01725
+helm_slice_b0,power_mw,50.707
+helm_slice_b0,setup_slack_ns,0.008098
+helm_slice_b0,synth_cells,7189
+helm_slice_b0,timed_endpoints,18408
+helm_slice_b0,wire_length_um,367127
