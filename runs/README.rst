@@ -26,6 +26,6 @@ P5 R8      helm_cfg    sign-off FAIL    +15.8       0          +4.2       558   
 P6         helm_cfg    sign-off FAIL    +15.8       0          +4.2       -           0      126,017    p6-top-signoff.rst
 P7         helm_cfg    sign-off, part   +53.5       0          +8.0       582         0      125,847    p7-top-grid-and-clock-tree.rst
 P8         helm_slice  sign-off PASS    +7.6        0          +10.0      -           0      14,450     p8-slice-hold-and-reviewed-top.rst
-P8         helm_cfg    sign-off OPEN    +69.8       0          +8.5       842         0      145,096    p8-slice-hold-and-reviewed-top.rst
+P8         helm_cfg    sign-off OPEN    +69.8       0          +8.5       842         0      125,958    p8-slice-hold-and-reviewed-top.rst
 P9 B0      helm_slice  sign-off PASS    +8.1        0          +10.0      -           0      14,450     p9-slice-b0.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
