@@ -23,13 +23,17 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Cut pitches keep the V6 and V8 cuts of the stacks at the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches keep the V6 and V8 cuts of the stacks at the deck's spacing.
+# The M5 to M8 stacks are held to eight rows, because a stack as tall as the
+# 1.6 um M8 strap leaves M6 pads 1.5 um high, and the deck allows M6 0.64 um
+# across its direction. Eight rows give 0.6 um pads, and the M7 pad then also
+# encloses the end V7 cuts by 11 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M5 straps meet the M8 straps above them
 define_pdn_grid -name slices -macro -cells helm_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # SRAMs: supply pins across the macro on M4
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
