@@ -113,13 +113,24 @@ eco-helm_slice-b0-equiv: $(foreach round,$(ECO_B0_ROUNDS),$(ECO_B0)/equiv/$(roun
 eco-helm_slice-b0-views: $(foreach corner,slow typical fast,$(ECO_B0)/views/helm_slice_$(corner).lib)
 
 # B0 of the top: A0's routed top meets the B0 period against the slice's B0
-# views with no round of its own, so its B0 layout is a copy of A0's
-ECO_TOP_B0 := $(BUILD)/eco/helm_cfg_b0
+# views with no round of its own. Its B0 layout is A0's database, streamed
+# again by the stock flow with the B0 slice's GDS in place of A0's.
+ECO_TOP_B0         := $(BUILD)/eco/helm_cfg_b0
+ECO_TOP_B0_RESULTS := $(ECO_TOP_B0)/results/asap7/helm_cfg/base
 
-$(ECO_TOP_B0)/final.def: $(LAYOUT_BUILD)/helm_cfg/final.def
+$(ECO_TOP_B0_RESULTS)/6_final.def: $(call layout_results,helm_cfg)/6_final.odb
 	mkdir -p $(@D)
-	cp $< $@
-	cp $(LAYOUT_BUILD)/helm_cfg/final.gds $(ECO_TOP_B0)/final.gds
+	cp $(call layout_results,helm_cfg)/6_final.odb $(call layout_results,helm_cfg)/6_final.def $(@D)/
+
+$(ECO_TOP_B0_RESULTS)/6_final.gds: $(ECO_TOP_B0_RESULTS)/6_final.def $(ECO_B0)/final.def
+	mkdir -p $(ECO_TOP_B0)/logs/asap7/helm_cfg/base
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/helm_cfg/config.mk \
+	  WORK_HOME=$(abspath $(ECO_TOP_B0)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
+	  SLICE_VIEWS=$(abspath $(ECO_B0)/views) do-gds > $(ECO_TOP_B0)/gds.log 2>&1 || (tail -20 $(ECO_TOP_B0)/gds.log; exit 1)
+
+$(ECO_TOP_B0)/final.def: $(ECO_TOP_B0_RESULTS)/6_final.gds
+	cp $(ECO_TOP_B0_RESULTS)/6_final.def $@
+	cp $(ECO_TOP_B0_RESULTS)/6_final.gds $(ECO_TOP_B0)/final.gds
 
 .PHONY: eco-helm_cfg-b0
 eco-helm_cfg-b0: $(ECO_TOP_B0)/final.def
