@@ -2,8 +2,8 @@ include = "signoff/helm_cfg.limits.toml"
 design = "designs/helm_cfg.json"
 
 # B0 of the top: A0's routed top, timed at the B0 period against the slice's
-# B0 views. It meets B0 without a round of its own, so its layout is a copy of
-# A0's (make eco-helm_cfg-b0).
+# B0 views. It meets B0 without a round of its own, so its layout is A0's,
+# streamed with the B0 slice's GDS (make eco-helm_cfg-b0).
 [files]
 synth = "build/synth/helm_cfg/helm_cfg.v"
 def = "build/eco/helm_cfg_b0/final.def"
