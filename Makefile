@@ -50,10 +50,12 @@ signoff:
 	$(MAKE) layout-helm_cfg-final
 	$(MAKE) layout-helm_cfg-views
 	$(MAKE) eco-helm_slice-b0 eco-helm_slice-b0-views
+	$(MAKE) eco-helm_cfg-b0
 	signoff run signoff/helm_slice.toml
 	signoff run signoff/helm_slice_b0.toml
 	signoff run signoff/helm_cfg.toml
-	$(MAKE) -k checks
+	signoff run signoff/helm_cfg_b0.toml
+	$(MAKE) -k checks checks-flat-timing-b0
 
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
@@ -64,3 +66,7 @@ handoff:
 	  cp $(BUILD)/layout/$$level/final.gds $(BUILD)/layout/$$level/views/* $(HANDOFF)/$$level/ && \
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+	# B0 of the slice: its SDC takes the B0 period from CORE_PERIOD_PS=1017.25
+	$(MAKE) eco-helm_slice-b0 eco-helm_slice-b0-views
+	mkdir -p $(HANDOFF)/helm_slice_b0
+	cp $(BUILD)/eco/helm_slice_b0/final.gds $(BUILD)/eco/helm_slice_b0/views/* $(HANDOFF)/helm_slice_b0/
