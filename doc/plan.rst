@@ -246,3 +246,11 @@ two-flop reset pipeline. The slice's RTL did not change, and the RTL is frozen
 again at commit 65f1063. From here on, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and a change for B0 is a patch in eco/
 applied to a copy. Open items are listed in the README and in signoff/pending.
+
+B0 needed less than the budgets above allowed for. At 1,017.25 ps the slice
+of run P8 missed setup by only 2.7 ps, all on paths from its input ports,
+whose budgets are shares of the period. One round of 90 Vt swaps (RVT to LVT,
+0.68% of its instances, no cell moved) closed it with +8.1 ps and left hold
+at +10.0 ps (run P9). The top's own paths kept 29 ps, so the top reaches B0
+with no round of its own, and its B0 layout is A0's streamed with the B0
+slice (run P10). eco/README.rst describes the rounds.
