@@ -3,19 +3,19 @@ helm_cfg,bench_context_rate_pct,100
 helm_cfg,bench_kernel_gap_cycles,7
 helm_cfg,bench_kernel_load_cycles,2089
 helm_cfg,bench_start_latency_cycles,6
-helm_cfg,cell_area_um2,2407.41
+helm_cfg,cell_area_um2,2398.07
 helm_cfg,core_area_um2,145096
 helm_cfg,die_area_um2,150298
 helm_cfg,excepted_endpoints,472
 helm_cfg,exceptions,8
-helm_cfg,hold_slack_ns,0.008524
+helm_cfg,hold_slack_ns,0.011471
 helm_cfg,max_delays_ns,11.0582
 helm_cfg,period_ns,1.0582
-helm_cfg,power_mw,221.08
-helm_cfg,setup_slack_ns,0.069789
+helm_cfg,power_mw,221.07
+helm_cfg,setup_slack_ns,0.050349
 helm_cfg,synth_cells,5182
 helm_cfg,timed_endpoints,20985
-helm_cfg,wire_length_um,474387
+helm_cfg,wire_length_um,472717
 helm_slice,bench_context_rate_pct,100
 helm_slice,bench_kernel_gap_cycles,7
 helm_slice,bench_kernel_load_cycles,2089
