@@ -63,12 +63,23 @@ Flat timing at B0 (``make checks-flat-timing-b0``: the ECO'd slice in every
 placement, the routed top, the SDC at the B0 period) read setup +28.8 ps at SS
 and hold +6.9 ps at FF on P8's top, and passed in both modes.
 
-B0_LINES
+The first B0 run on a plain copy of A0's GDS failed LVS, since that GDS
+carries the A0 slice's drawing and the configuration names the B0 slice's.
+The B0 top is now A0's database streamed again by the stock flow with the B0
+slice's GDS. Its [frozen] check refused A0's DEF as a start, because the B0
+DEF is the same file, and the check cannot read the layout tool's database,
+so the start is A0's routed netlist (logic, ports, netlist and clock tree).
+That check passed on its own; the whole B0 run was under way when this record
+was written.
 
 Open and unchecked
 ------------------
 
-OPEN_LINES
+- ``electrical`` at both steppings: 28 repeater inputs over 320 ps at SS,
+  worst 417 ps, all bus hops across a slice. The count moves with each
+  routing (31, 33, 51 and 28 in runs P6 to P10), which shows how close to the
+  limit the long hops are, and the cure is still open.
+- The B0 top's whole sign-off result.
 
 .. image:: p10-helm_cfg-route.png
    :width: 700
