@@ -28,5 +28,5 @@ P7         helm_cfg    sign-off, part   +53.5       0          +8.0       582   
 P8         helm_slice  sign-off PASS    +7.6        0          +10.0      -           0      14,450     p8-slice-hold-and-reviewed-top.rst
 P8         helm_cfg    sign-off OPEN    +69.8       0          +8.5       842         0      125,958    p8-slice-hold-and-reviewed-top.rst
 P9 B0      helm_slice  sign-off PASS    +8.1        0          +10.0      -           0      14,450     p9-slice-b0.rst
-P10        helm_cfg    sign-off OPEN    +50.3       0          +11.5      181         0      125,958    p10-top-drc-and-b0.rst
+P10        helm_cfg    sign-off OPEN    +50.3       0          +11.5      181         0      125,948    p10-top-drc-and-b0.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
