@@ -69,8 +69,18 @@ The B0 top is now A0's database streamed again by the stock flow with the B0
 slice's GDS. Its [frozen] check refused A0's DEF as a start, because the B0
 DEF is the same file, and the check cannot read the layout tool's database,
 so the start is A0's routed netlist (logic, ports, netlist and clock tree).
-That check passed on its own; the whole B0 run was under way when this record
-was written.
+The whole B0 run, ``signoff run signoff/helm_cfg_b0.toml --record``::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  electrical   7 of 13 items passed   (the same 28 pins as at A0)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=225.55 period_ns=1.0172 setup_slack_ns=0.029931 hold_slack_ns=0.011471
+    SIGNOFF OPEN helm_cfg_b0 (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+Flat timing at B0 on this layout (``make checks-flat-timing-b0``) read setup
++28.8 ps at SS and hold +11.4 ps at FF, and passed in both modes.
 
 Open and unchecked
 ------------------
@@ -79,7 +89,8 @@ Open and unchecked
   worst 417 ps, all bus hops across a slice. The count moves with each
   routing (31, 33, 51 and 28 in runs P6 to P10), which shows how close to the
   limit the long hops are, and the cure is still open.
-- The B0 top's whole sign-off result.
+- The SRAM views are typical only, so the slack of every path through an
+  SRAM is an estimate at both steppings.
 
 .. image:: p10-helm_cfg-route.png
    :width: 700
