@@ -399,6 +399,7 @@ address       name      domain    type  contents
 0x804         STATUS    core      RO    [0] kernel running, [1] loader busy,
                                         [2] command register full
 0x808         ERROR     core      W1C   [0] load error, [1] abort, [2] invalid descriptor,
+                                        [3] exit lost to an abort (release 1.1),
                                         [15:8] kernel of the last load error,
                                         [19:16] last abort status
 0x810 + 4b    TAG_b     core      RO    [7:0] kernel, [10:8] state, [11] stale,
@@ -420,9 +421,18 @@ crosses). Bits not listed read 0.
 - ``ERROR[0]`` and ``ERROR[15:8]`` are set by every load that ends on an AXI
   error, from a start or a prefetch, with or without a bank. ``ERROR[2]`` is set
   by every descriptor read that finds ``valid`` low. A start that ends at once
-  on a failed tag sets nothing again. A write of 1 clears bits 0 to 2; the
+  on a failed tag sets nothing again. A write of 1 clears bits 0 to 3; the
   kernel and status fields hold, and an event in the same cycle as the clear
   wins.
+- ``ERROR[3]`` (release 1.1) records an exit that an abort took away. It is
+  set after every edge m at which the running kernel accepts an exit
+  (``array_exit`` high while an exit is accepted) and accepts a nonzero
+  ``array_status`` too, so that the status wins as the table of simultaneous
+  events below says. It is set at edge m itself, one edge before ``ERROR[1]``,
+  which is set from the registered abort. The clear takes effect at the edge at
+  which the core makes the write, and an event at that edge leaves the bit set.
+  A read returns the bit as it stands before the edge at which the core takes
+  the read's data, like bits 0 to 2. Release 1.0 reads it as 0.
 - ``TAG_b`` shows the exit stage as clamped. A tag emptied by a commit keeps
   its kernel number and shows stale 1 until a new load takes the bank.
 - ``axi_arid`` is taken from ``CTRL`` when a load begins, so a ``CTRL`` write
