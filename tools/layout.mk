@@ -93,7 +93,7 @@ $(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth
 $(call layout_results,$(1))/3_6_place_repair_timing.odb: $(call layout_results,$(1))/2_floorplan.odb \
     $(wildcard flow/$(1)/*place*_post.tcl flow/$(1)/hop.tcl \
       flow/$(1)/repeaters.tcl flow/common/*place*_post.tcl) \
-    flow/common/scan_stitch.tcl flow/common/slack.tcl $(if $(LAYOUT_HOOKS_$(1)),tools/layout_ports.tcl) \
+    flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/slack.tcl $(if $(LAYOUT_HOOKS_$(1)),tools/layout_ports.tcl) \
     $(if $(filter helm_cfg,$(1)),tools/layout_buses.tcl)
 	$(call layout_flow,$(1)) do-place do-3_6_place_repair_timing
 	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).scan_chains
