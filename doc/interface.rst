@@ -425,11 +425,11 @@ crosses). Bits not listed read 0.
   kernel and status fields hold, and an event in the same cycle as the clear
   wins.
 - ``ERROR[3]`` (release 1.1) records an exit that an abort took away. It is
-  set after every edge m at which the running kernel accepts an exit
+  1 after every edge m at which the running kernel accepts an exit
   (``array_exit`` high while an exit is accepted) and accepts a nonzero
   ``array_status`` too, so that the status wins as the table of simultaneous
-  events below says. It is set at edge m itself, one edge before ``ERROR[1]``,
-  which is set from the registered abort. The clear takes effect at the edge at
+  events below says. The bit is thus taken at edge m itself, one edge before
+  ``ERROR[1]``, which is set from the registered abort. The clear takes effect at the edge at
   which the core makes the write, and an event at that edge leaves the bit set.
   A read returns the bit as it stands before the edge at which the core takes
   the read's data, like bits 0 to 2. Release 1.0 reads it as 0.

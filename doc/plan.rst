@@ -167,6 +167,59 @@ and 1 APB chain. Each chain has its own top port, 19 in all. In shift both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high. Flops are
 swapped for scan flops and stitched by location in the layout flow.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made
+in metal only. They are grouped in clusters of 15 cells, which is what a
+small change needs:
+
+=====================  =====  ===============================================
+cell                   count  use
+=====================  =====  ===============================================
+``SDFHx1``             2      a new register bit, clocked and in a chain
+``NAND2x1``            2      decodes and qualifiers
+``NOR2x1``             2      decodes and qualifiers
+``INVx1``              2      polarity
+``AOI21x1``            1      set-or-hold terms of a flag
+``OAI21x1``            1      clear terms
+``AO22x1``             1      a two-way select, or an OR with one pair tied
+``XOR2x1``             1      a parity or compare bit
+``BUFx2``              1      a long wire or an added load on a critical net
+``TIEHIx1``            1      ties the NAND and INV inputs high
+``TIELOx1``            1      ties the other inputs and the flops' D low
+=====================  =====  ===============================================
+
+Every spare is LVT, because a late change tends to land on a critical path and
+a change in metal cannot change a cell's threshold afterwards. A cluster is
+one row of 6.9 um, 1.9 um2. The gates' outputs are left open and their inputs
+tied, so that each output rests at a known level. They are dont_touch, so
+that repair neither resizes nor removes them.
+
+Clusters are placed after global placement, before timing repair and detailed
+placement, and fixed there. A greedy cover of the registers as globally placed
+picks the centres: each cluster goes to the free point that reaches the most
+registers not yet covered, until every register has a cluster within the
+level's radius, 22 um in the slice and 14 um at the top. The cluster then
+takes the free gap nearest its centre in a row, off macros, taps and hard
+blockages. The radii leave room below the 30 um that a change may wire
+from a register to its spares, since legalization and repair still move the
+registers, and they set the count at about 1.5% of each level's cells. The
+top's registers crowd into its east end, so its radius is the smaller one.
+
+A spare flop is clocked and scanned from the start. Its clock pin is on the
+clock port of the registers that its cluster covers (the commonest one, and
+the second flop on the next one where a cluster covers two domains), so the
+tree builder gives it a leaf like any register, and it is spliced into the
+nearest chain of that clock with its D tied low. The chains are then shared
+out again so that those of one clock still differ by one flop at most. A
+metal-only change cannot add a sink to the clock tree or a flop to a chain,
+and a flop left off both could only hold a register that is never scanned
+and is clocked through a new branch, which would change the tree that
+sign-off freezes. The cost is one leaf and one chain position per spare flop,
+and a little clock power. A spare flop captures every cycle, so a change
+that needs an enabled register keeps its own value through its D logic.
+
 Floorplan
 ---------
 

@@ -51,6 +51,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/global_place_skip_io_post.tc
 export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place_post.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place_repair_post.tcl
 export TNS_END_PERCENT               = 100
+# Spare clusters within 14 um of every register as globally placed, about 1.5%
+# of the cells; the top's registers crowd its east end
+export SPARE_RADIUS                  = 14
 
 # Clock tree in LVT BUFx12f, balanced at the slow corner against the slices'
 # insertion delay, which their views state. Leaves drive at most 20 registers

@@ -47,6 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place_post.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/place_repair_post.tcl
 export TNS_END_PERCENT               = 100
+# Spare clusters within 22 um of every register as globally placed, about 1.7%
+# of the cells; see the plan for the count and the margin to 30 um
+export SPARE_RADIUS                  = 22
 
 # Clock tree from the east-edge clk pin in LVT BUFx12f, its skew held inside
 # the port window of 5% of the period. Repair waits for the port budgets to

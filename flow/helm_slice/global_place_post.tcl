@@ -35,5 +35,7 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 589 "$moved load/store port buffers moved into the south strip."
 
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+
 source [file join [file dirname [info script]] .. common slack.tcl]
 report_slow_slack global_place
