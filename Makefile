@@ -104,3 +104,23 @@ handoff:
 	    --slice signoff/helm_slice_b0.toml --top signoff/helm_cfg_b0.toml --layout $(LAYOUT_BUILD) \
 	    --eco eco --period $(ECO_B0_PERIOD) || failed=1; \
 	  exit $$failed
+
+# Buffers and inverters of each routed level by purpose, with its hold chains,
+# after make signoff. The top reads the slice's typical view for its pins.
+BUFFER_CENSUS_LIBS := $(LAYOUT_TYPICAL_LIBS) \
+  $(addprefix $(LAYOUT_NLDM)/,fakeram7_64x256.lib fakeram_256x128.lib fakeram_256x64.lib)
+BUFFER_CENSUS_LIBS_helm_cfg := $(LAYOUT_SLICE_VIEWS)/helm_slice_typical.lib
+
+define buffer_census
+.PHONY: buffer-census-$(1)
+buffer-census-$(1):
+	python3 scripts/buffer_census.py --def $(LAYOUT_BUILD)/$(1)/final.def \
+	  --netlist $(call layout_results,$(1))/6_final.v --synth $(BUILD)/synth/$(1)/$(1).v \
+	  $(addprefix --liberty ,$(BUFFER_CENSUS_LIBS) $(BUFFER_CENSUS_LIBS_$(1))) \
+	  --out $(BUILD)/checks/buffers/$(1).txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call buffer_census,$(level))))
+
+.PHONY: buffer-census
+buffer-census: $(addprefix buffer-census-,$(LEVELS))
