@@ -157,6 +157,85 @@ must lie within 5% of the period of their mean arrival, 52.9 ps at A0 and
 50.9 ps at B0. The B0 ECO cannot rebuild a tree, so A0's trees are held to
 50.9 ps by the project's own skew check.
 
+Buffers and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most routed cells are buffers and inverters rather than logic. The project's
+buffer census (``make buffer-census``) sorts them by purpose from their
+instance names and masters, and traces each chain of hold buffers to the first
+other cell at both ends. Synthesis's own buffers are gone by placement, and
+its inverters behind the QN-only flops stay. Release 1.0 (run P13) holds:
+
+=========================  ==========  ======  =====  ==========  ======  =======
+purpose                    slice,      slice,  slice  top,        top,    top
+                           synthesis   routed  um2    synthesis   routed  um2
+=========================  ==========  ======  =====  ==========  ======  =======
+port buffers                           1,602   117.6              6,369   472.5
+bus repeaters                          0       0                  1,274   334.4
+repair buffers                         2,082   186.5              568     56.1
+hold buffers                           2,183   176.5              9,724   760.2
+clock buffers                          133     35.5               147     39.0
+synthesis's buffers        4           0                  24          0
+inverters after flops      2,665       2,642   119.9  1,216       1,213   67.8
+other inverters            30          39      2.6    237         240     11.2
+all of these               2,699       8,681   638.5  1,477       19,535  1,741.2
+standard cells             7,189       13,171         5,169       23,231
+=========================  ==========  ======  =====  ==========  ======  =======
+
+The hold buffers include the delay cells (HB1) to which hold repair resized
+some port and repair buffers, 239 in the slice and 31 at the top. By the paths
+they sit on:
+
+====================================  =======  =======
+path                                  slice    top
+====================================  =======  =======
+``cfg_word``, slice pin to port                6,568
+``ldst_in``                           498      1,352
+``ldst_out``, slice pin to port                907
+``fill_data``, port to register       736
+scan flop to scan flop (SI)           593      34
+SRAM data inputs                      159      78
+other                                 197      785
+====================================  =======  =======
+
+A flop's own hold time is small. In the kit's fast views the SDFHx1 scan
+flop, which makes up most of the flops at both levels, must see a falling D
+held about 7 ps after the clock edge (a falling SI about 9 ps) at 10 ps of
+data slew and 20 ps of clock slew, and up to 9 ps (SI 12 ps) at 40 ps. A
+rising input needs no hold time. Every check adds 8 ps of hold uncertainty and
+derates the clock path that launch and capture do not share, by 5% early on
+one side and 5% late on the other. The flow pads to its own margins on top,
+5 ps after the clock tree and at global routing at both levels
+(HOLD_SLACK_MARGIN), and 10 ps in the slice and 5 ps at the top on the routed
+wires (ROUTED_HOLD_MARGIN).
+
+A port's budget is counted from a reference register near the mean clock
+arrival, and none of that clock path is credited as shared with the register
+at the other end, so the whole insertion delay is derated on both sides. At
+the fast corner that is about 9 ps a side in the slice (180.5 ps) and 21 ps a
+side at the top (427.4 ps). ``ldst_in`` enters the top at the mean arrival of
+the top's registers and reaches the slice pins through one input buffer,
+while its register in a slice is clocked 251.4 + 180.5 = 431.9 ps after
+``clk``. Hold time, uncertainty and derates come to some 55 ps, much more
+than that short path gives, and hold buffers make up the rest. The slice's
+``fill_data`` and ``ldst_in`` ports take theirs in the same way, and so does
+its scan path, where a flop's QN drives its neighbour's SI with nothing in
+between.
+
+The ``cfg_word`` and ``ldst_out`` chains are a different case. Their data
+leaves a register inside a slice, 431.9 ps after ``clk`` and a clock-to-output
+later, and is checked against the top's mean arrival, so these ports are not
+short of hold. Sign-off reads at least 82.9 ps of hold slack at the fast
+corner on every one of them. At the typical corner, where the sign-off slack
+was reproduced path by path, some 75 ps or more remain with the chains' cell
+delays taken out. The flow's hold repair added 3,959 buffers after global routing and
+3,996 after routing while only eight and three ends were under its 5 ps
+margin, so most of them went to paths that already met the margin.
+
+The hold buffers stand in this release, with 760 um2 and 2.3 mW at the top
+(Helmsmana-CFG integration, section Supplies) and 176 um2 and 0.3 mW in each
+slice. Their recovery is later work.
+
 Scan
 ----
 
