@@ -114,9 +114,30 @@ top, static drop             1.29% VDD,         1.32% VDD,        P12
 top, workload power          221.2 mW           225.7 mW          P12
 ===========================  =================  ================  ============
 
-The top's power includes its own SRAMs, and the slices' power is counted in
-their own runs. All of these rest on the SRAMs' typical views and are
-estimates.
+The top's figure is the whole block. Its sign-off report counts each
+``helm_slice`` with the 49.74 mW of the slice's own run, so the top's
+221.2 mW holds the four slices, the top's three SRAMs and the top's own
+cells. In release 1.0 (run P13) the parts are:
+
+=================  =========  ==================================================
+part               power      what it includes
+=================  =========  ==================================================
+slice              49.74 mW   its eight SRAMs (45.45 mW, Liberty power and 3 mW
+                              each) and its own cells (4.29 mW, of which hold
+                              buffers 0.28 mW)
+top, slices        198.96 mW  four slices at 49.74 mW
+top, SRAMs         14.13 mW   Liberty power (8.13 mW) and 2 mW each
+top, own cells     8.12 mW    clock 1.17 mW, sequential 1.13 mW and
+                              combinational 5.82 mW, of which hold buffers
+                              2.30 mW
+top, whole block   221.21 mW  213.09 mW of macros and 8.12 mW of cells
+=================  =========  ==================================================
+
+The macro and cell totals are those of each run's sign-off report. The hold
+buffers' share is the per-instance power table of the same run summed over
+the cells that the buffer census counts as hold buffers (9,724 at the top and
+2,183 in the slice, those named hold and the HB1 delay cells). All of these
+rest on the SRAMs' typical views and are estimates.
 
 Clock
 -----
