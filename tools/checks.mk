@@ -19,7 +19,11 @@ CHECKS_SRAM_LIBS := $(addprefix $(LAYOUT_NLDM)/,$(addsuffix .lib,$(CHECKS_MACROS
 
 # The newest stage of a level that is not older than its placement, from a list
 # of stages. It is called inside the rules below, which eval expands once more.
-checks_database = for stage in $(2); do file=$(call layout_results,$(1))/$$$$stage.odb; \
+# A level's routed checks read its final database: the top's is the one that
+# release 1.1's metal-only change left, beside its base
+checks_results = $(or $(CHECKS_RESULTS_$(1)),$(call layout_results,$(1)))
+CHECKS_RESULTS_helm_cfg = $(ECO_TOP_RESULTS)
+checks_database = for stage in $(2); do file=$(call checks_results,$(1))/$$$$stage.odb; \
   if [ -f $$$$file ] && ! [ $$$$file -ot $(call layout_results,$(1))/3_6_place_repair_timing.odb ]; then echo $$$$file; break; fi; done
 
 # Scan shift simulation
@@ -151,7 +155,7 @@ checks-utilization:
 	  $(LAYOUT_PNR) -exit -no_splash scripts/utilization.tcl > $(CHECKS_BUILD)/utilization/$$stage.log 2>&1; \
 	  status=$$?; grep -h 'utilization\|instances:' $(CHECKS_BUILD)/utilization/$$stage.log; test $$status -eq 0 || exit 1; \
 	done
-	database=$(call layout_results,helm_cfg)/6_final.odb; \
+	database=$(call checks_results,helm_cfg)/6_final.odb; \
 	  test -f $$database || { echo "FAIL utilization: no $$database"; exit 1; }; \
 	  CHECK_DB=$$database CHECK_REPORT=$(CHECKS_BUILD)/utilization/helm_cfg_6_final.txt \
 	  $(LAYOUT_PNR) -exit -no_splash scripts/utilization.tcl > $(CHECKS_BUILD)/utilization/helm_cfg_6_final.log 2>&1; \
@@ -258,7 +262,7 @@ $(eval $(call checks_flat,-placed,3_6_place_repair_timing,any))
 # Flat timing at B0: the slice after its ECO rounds in every placement, the top
 # as routed for A0, the SDC at the B0 period
 CHECKS_B0_DATABASES := helm_slice=$(BUILD)/eco/helm_slice_b0/results/asap7/helm_slice/base/6_final.odb \
-  helm_cfg=$(call layout_results,helm_cfg)/6_final.odb
+  helm_cfg=$(call checks_results,helm_cfg)/6_final.odb
 
 .PHONY: checks-flat-timing-b0
 checks-flat-timing-b0:
