@@ -8,11 +8,30 @@ LEVELS := helm_slice helm_cfg
 .PHONY: all
 all: place
 
+# Release 1.1 changes the top's function by a metal-only ECO. The frozen RTL,
+# model and bench stay as they are, and the change is a set of patches in
+# eco/helm_cfg_eco that are applied to a copy here.
+ECO_FUNCTION         := $(BUILD)/eco/helm_cfg_eco
+ECO_FUNCTION_PATCHES := $(sort $(wildcard eco/helm_cfg_eco/*.patch))
+ECO_FUNCTION_FROZEN  := $(wildcard rtl/* model/* tb/*.sv tb/models/* tests/cases/*)
+
+$(ECO_FUNCTION)/source/applied: $(ECO_FUNCTION_PATCHES) $(ECO_FUNCTION_FROZEN)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl model tb tests $(@D)/
+	for change in $(ECO_FUNCTION_PATCHES); do \
+	  patch -d $(@D) -p1 --forward --no-backup-if-mismatch < $$change || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-function
+eco-function: $(ECO_FUNCTION)/source/applied
+
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/equiv.mk
--include tools/checks.mk
 -include tools/eco.mk
+-include tools/checks.mk
 
 # Continuous integration: function checks, the slice through global placement, equivalence, early sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -39,25 +58,6 @@ ci-layout:
 ci-early:
 	signoff run signoff/helm_slice.toml --early $(BUILD)/layout/helm_slice/helm_slice_place.def
 	signoff run signoff/helm_cfg.toml --early $(BUILD)/synth/helm_cfg/helm_cfg.v
-
-# Release 1.1 changes the top's function by a metal-only ECO. The frozen RTL,
-# model and bench stay as they are, and the change is a set of patches in
-# eco/helm_cfg_eco that are applied to a copy here.
-ECO_FUNCTION         := $(BUILD)/eco/helm_cfg_eco
-ECO_FUNCTION_PATCHES := $(sort $(wildcard eco/helm_cfg_eco/*.patch))
-ECO_FUNCTION_FROZEN  := $(wildcard rtl/* model/* tb/*.sv tb/models/* tests/cases/*)
-
-$(ECO_FUNCTION)/source/applied: $(ECO_FUNCTION_PATCHES) $(ECO_FUNCTION_FROZEN)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl model tb tests $(@D)/
-	for change in $(ECO_FUNCTION_PATCHES); do \
-	  patch -d $(@D) -p1 --forward --no-backup-if-mismatch < $$change || exit 1; \
-	done
-	touch $@
-
-.PHONY: eco-function
-eco-function: $(ECO_FUNCTION)/source/applied
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
 # Each step is its own make call, so that later steps see the files that earlier ones wrote.
