@@ -23,6 +23,8 @@ ci: ci-function ci-banks ci-layout ci-early
 ci-function:
 	signoff run signoff/helm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_slice
 	signoff run signoff/helm_cfg.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_cfg
+	$(MAKE) $(ECO_FUNCTION)/source/applied
+	signoff run signoff/helm_cfg_eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_cfg_eco
 
 # The bench at one and three banks per slice
 ci-banks:
