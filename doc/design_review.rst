@@ -310,3 +310,44 @@ them, read against the RTL.
      - ``make checks-clock-gates``. With the read gates forced open it fails
        every run on the 16 read groups, and with every other gate forced
        open on the remaining 26.
+
+Release 1.1
+-----------
+
+Release 1.0 is frozen. Release 1.1 changes the top's function in one place,
+by a metal-only ECO. The RTL, reference model and testbench of release 1.0
+stay as they are, and the change is kept as patches in eco/helm_cfg_eco that
+make applies to a copy (``make eco-function``). Its function checks run from
+signoff/helm_cfg_eco.toml. The sign-off allows a bench twelve runs, so to make
+room for ``exit_lost`` the patched top runs ``exits`` and then ``abort`` in one
+simulation (``+test=exits,abort``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R25
+     - An exit and a nonzero ``array_status`` arrive at one accepted edge.
+       The status wins and the kernel aborts, as the specification requires,
+       but the exit is lost and nothing records it. ``ERROR`` shows only the
+       abort.
+     - minor
+     - ``ERROR[3]`` is added by a metal-only ECO in release 1.1. It is set at
+       the edge itself, one edge before ``ERROR[1]``, is cleared by a write
+       of 1 unless a new event comes at the clear's edge, and is 0 after a
+       core reset.
+     - ``+test=exit_lost`` (the set, reads and a clear timed to the edge
+       before, at and after the event, an exit alone, an abort alone, exit
+       and status one edge apart, and a core reset). A testbench assertion
+       checks on every ``ERROR`` read that the bit never rises without a lost
+       exit, and the random runs lose exits too. The release 1.0 RTL fails
+       the test at its first read. The mutant check of the patched top
+       catches 28 of 30 and 20 of 20, with the same two survivors as
+       release 1.0. None of its draw falls on the new logic, so each of its
+       operators, its reset and its read bit were also mutated one at a
+       time, and all 17 mutants fail ``+test=exit_lost``.
