@@ -122,7 +122,7 @@ def main():
     parser.add_argument("--top", required=True, help="the top's sign-off configuration")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--layout", required=True, help="layout folder, for the scan chain order files")
-    parser.add_argument("--eco", help="folder of the ECO scripts, for a stepping that has them")
+    parser.add_argument("--eco", action="append", default=[], help="folder of ECO scripts or patches, once for each")
     parser.add_argument("--period", type=float, help="core period in ps that the stepping's views were written at")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
@@ -173,16 +173,19 @@ def main():
         files.append((f"{name}/pin_order.cfg", f"flow/{name}/pin_order.cfg", "pin order by edge, layer and span"))
         files.append((f"{name}/{name}.scan_chains", f"{args.layout}/{name}/{name}.scan_chains",
                       "scan chain order, with the inversion at each position"))
-    if args.eco:
-        scripts = sorted(path for path in Path(args.eco).glob("*") if path.is_file())
+    for folder in args.eco:
+        scripts = sorted(path for path in Path(folder).glob("*") if path.is_file())
         if not scripts:
-            problem(f"no ECO script in {args.eco}")
+            problem(f"no ECO script in {folder}")
         for path in scripts:
             round_number = re.search(r"round(\d+)\.tcl$", path.name)
             contents = (f"ECO round {round_number[1]}" if round_number else
+                        f"the function change, as a patch on the frozen {path.stem}" if path.suffix == ".patch" else
+                        "the metal-only ECO of the function change" if path.suffix == ".tcl" and "round" not in path.name
+                        and path.parent.name != "eco" else
                         "procedures that the ECO rounds share" if path.suffix == ".tcl" else
                         "how the ECO rounds are made and run")
-            files.append((f"eco/{path.name}", str(path), contents))
+            files.append((str(path), str(path), contents))
 
     # Every file there and not empty
     files = list({entry[0]: entry for entry in files}.values())

@@ -3,9 +3,18 @@ include = "signoff/helm_cfg.limits.toml"
 design = "designs/helm_cfg_eco.json"
 
 [files]
-synth = "build/eco/helm_cfg_eco/synth/helm_cfg.v"
+synth = "build/eco/helm_cfg_eco/synth/helm_cfg/helm_cfg.v"
 def = "build/eco/helm_cfg_eco/final.def"
 gds = "build/eco/helm_cfg_eco/final.gds"
+
+# The change is made in metal on the routed base: spare cells of the base are
+# joined to its nets, so every cell, fill included, keeps its place, and the
+# clock tree (the spare flop was a sink from the start), ports, pins and outline
+# are the base's
+[frozen]
+start = "build/layout/helm_cfg/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 adds ERROR[3] by a metal-only ECO on the routed base of release 1.1"
 
 [[macro]]
 name = "fakeram7_64x256"
