@@ -299,6 +299,21 @@ sign-off freezes. The cost is one leaf and one chain position per spare flop,
 and a little clock power. A spare flop captures every cycle, so a change
 that needs an enabled register keeps its own value through its D logic.
 
+=======  ========  =====  ==========  ===========  ======================  ==============
+level    clusters  cells  of cells    spare flops  register to cluster     run
+=======  ========  =====  ==========  ===========  ======================  ==============
+slice    14        210    1.58%       28 on clk    median 7.9, worst 22.3  P14
+top      23        345    1.60%       41 on clk,   median 7.3, worst 14.0  P14
+                                      5 on apb_clk
+=======  ========  =====  ==========  ===========  ======================  ==============
+
+Distances are in um, from each register to the nearest cluster's centre in the
+routed base, and ``make checks-spares`` holds every register to 30 um. The
+slice's spares add 210 cells at 1.9 um2 a cluster, and its outline and
+die-area goal stay as they were. The top keeps its floorplan, channels, bus
+hops and grid. Release 1.1's change of function took seven of the top's
+spares (see ECO rounds in eco/).
+
 Floorplan
 ---------
 
@@ -416,6 +431,13 @@ reset load that no state reads (R23), and the RTL is frozen at commit
 661a803. From here on, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and a change for B0 is a patch in eco/
 applied to a copy. Open items are listed in the README and in signoff/pending.
+
+Release 1.1 adds one bit to the specification, ``ERROR[3]`` (an exit lost to
+an abort), after tapeout. This is a change of the RTL after its freeze, and
+its only reason is that change of the specification. The frozen RTL stays as
+it is, so that make rebuilds release 1.1's base from it. The change is a
+patch in eco/helm_cfg_eco, made in metal only from spare cells that the base
+of both levels now carries (review row R25).
 
 B0 needed less than the budgets above allowed for. At 1,017.25 ps the slice
 of run P8 missed setup by only 2.7 ps, all on paths from its input ports,
