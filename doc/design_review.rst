@@ -351,3 +351,18 @@ simulation (``+test=exits,abort``).
        release 1.0. None of its draw falls on the new logic, so each of its
        operators, its reset and its read bit were also mutated one at a
        time, and all 17 mutants fail ``+test=exit_lost``.
+   * - R26
+     - A core reset of one to three cycles that begins just after an
+       ``apb_clk`` edge, then an APB access to a core register begun right
+       after ``vliw_cmd_ready`` rises again. The APB side sees the reset
+       late, and the access ends with ``apb_pslverr`` high, although the
+       specification said that an access begun once ``vliw_cmd_ready`` has
+       risen completes normally. Seen in a probe simulation of release 1.1's
+       bench, and present in release 1.0's RTL too.
+     - minor
+     - Open. The RTL is frozen and release 1.1 does not change it. The
+       specification now says that such an access can still end with the
+       error until the APB side has seen the core leave reset, up to 4
+       ``apb_clk`` edges after ``rst_n`` rises.
+     - none yet: no committed bench run makes this case, and the README lists
+       it as open

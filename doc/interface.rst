@@ -525,8 +525,12 @@ Core reset alone (``rst_n`` low, APB running):
   late, so an access that finds the core in reset waits up to 5 ``apb_clk``
   cycles before it ends with the error. Any core reset, however short, is seen
   there for at least one ``apb_clk`` edge, so an access that waits for its
-  acknowledge ends with the error and never hangs. An access begun once
-  ``vliw_cmd_ready`` has risen completes normally. A ``DESC_HI`` write that had already crossed when the reset was
+  acknowledge ends with the error and never hangs. An access begun once the
+  APB side has seen the core leave reset completes normally. That is up to 4
+  ``apb_clk`` edges after ``rst_n`` rises, which can be later than the rise of
+  ``vliw_cmd_ready``: after a reset of one to three cycles that begins just
+  after an ``apb_clk`` edge, an access begun right after ``vliw_cmd_ready``
+  rises can still end with the error (review row R26). A ``DESC_HI`` write that had already crossed when the reset was
   asserted may or may not take effect. After its reset the core side takes no
   request until the APB side's request has been seen low;
 - APB-domain registers and ``DESC_LO`` writes work as usual;
