@@ -363,6 +363,6 @@ simulation (``+test=exits,abort``).
      - Open. The RTL is frozen and release 1.1 does not change it. The
        specification now says that such an access can still end with the
        error until the APB side has seen the core leave reset, up to 4
-       ``apb_clk`` edges after ``rst_n`` rises.
+       ``apb_clk`` edges after the core does.
      - none yet: no committed bench run makes this case, and the README lists
        it as open

@@ -527,8 +527,8 @@ Core reset alone (``rst_n`` low, APB running):
   there for at least one ``apb_clk`` edge, so an access that waits for its
   acknowledge ends with the error and never hangs. An access begun once the
   APB side has seen the core leave reset completes normally. That is up to 4
-  ``apb_clk`` edges after ``rst_n`` rises, which can be later than the rise of
-  ``vliw_cmd_ready``: after a reset of one to three cycles that begins just
+  ``apb_clk`` edges after the core leaves reset, which can be later than the
+  rise of ``vliw_cmd_ready``: after a reset of one to three cycles that begins just
   after an ``apb_clk`` edge, an access begun right after ``vliw_cmd_ready``
   rises can still end with the error (review row R26). A ``DESC_HI`` write that had already crossed when the reset was
   asserted may or may not take effect. After its reset the core side takes no
