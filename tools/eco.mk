@@ -138,67 +138,67 @@ eco-helm_cfg-b0: $(ECO_TOP_B0)/final.def
 
 # Release 1.1: the change's RTL synthesized as the golden netlist, then the
 # metal-only ECO on the routed base top in laypnr, streamed by the stock flow
-ECO_TOP         := $(BUILD)/eco/helm_cfg_eco
-ECO_TOP_BASE    := $(call layout_results,helm_cfg)/6_final.odb
-ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/helm_cfg/base
-ECO_TOP_SYNTH   := $(ECO_TOP)/synth/helm_cfg/helm_cfg.v
-ECO_TOP_SOURCES := $(addprefix $(ECO_FUNCTION)/source/,$(call synth_listed,helm_cfg))
+ECO_CHANGE         := $(BUILD)/eco/helm_cfg_eco
+ECO_CHANGE_BASE    := $(call layout_results,helm_cfg)/6_final.odb
+ECO_CHANGE_RESULTS := $(ECO_CHANGE)/results/asap7/helm_cfg/base
+ECO_CHANGE_SYNTH   := $(ECO_CHANGE)/synth/helm_cfg/helm_cfg.v
+ECO_CHANGE_SOURCES := $(addprefix $(ECO_FUNCTION)/source/,$(call synth_listed,helm_cfg))
 
 # The same synthesis rule as the base's, in a make of its own
-ifneq ($(SYNTH_BUILD),$(ECO_TOP)/synth)
-$(ECO_TOP_SYNTH): $(ECO_FUNCTION)/source/applied tools/synth.tcl
-	$(MAKE) --no-print-directory SYNTH_BUILD=$(ECO_TOP)/synth SYNTH_SOURCES_helm_cfg="$(ECO_TOP_SOURCES)" $@
+ifneq ($(SYNTH_BUILD),$(ECO_CHANGE)/synth)
+$(ECO_CHANGE_SYNTH): $(ECO_FUNCTION)/source/applied tools/synth.tcl
+	$(MAKE) --no-print-directory SYNTH_BUILD=$(ECO_CHANGE)/synth SYNTH_SOURCES_helm_cfg="$(ECO_CHANGE_SOURCES)" $@
 endif
 
-$(ECO_TOP)/exit_lost.odb: $(ECO_TOP_BASE) eco/helm_cfg_eco/exit_lost.tcl $(wildcard constraints/helm_cfg/*.sdc) $(LAYOUT_EXTRACT)
+$(ECO_CHANGE)/exit_lost.odb: $(ECO_CHANGE_BASE) eco/helm_cfg_eco/exit_lost.tcl $(wildcard constraints/helm_cfg/*.sdc) $(LAYOUT_EXTRACT)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(LAYOUT_ASAP7) ECO_THREADS=$(LAYOUT_CORES) LAYOUT_LIBS="$(LAYOUT_LIBS_helm_cfg)" \
 	  ECO_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_helm_cfg)" ECO_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(LAYOUT_FAST_LIBS_helm_cfg)" \
-	  ECO_DB=$< ECO_SDC=constraints/helm_cfg/func.sdc ECO_SPEF_BEFORE=$(ECO_TOP)/base.spef ECO_SPEF_AFTER=$(ECO_TOP)/exit_lost.spef \
-	  ECO_REPORT=$(ECO_TOP)/exit_lost.txt ECO_DRC=$(ECO_TOP)/exit_lost_drc.rpt ECO_OUT=$@ \
-	  $(LAYOUT_PNR) -exit -no_splash -threads $(LAYOUT_CORES) eco/helm_cfg_eco/exit_lost.tcl > $(ECO_TOP)/exit_lost.log 2>&1 \
-	  || (tail -20 $(ECO_TOP)/exit_lost.log; exit 1)
-	cat $(ECO_TOP)/exit_lost.txt
+	  ECO_DB=$< ECO_SDC=constraints/helm_cfg/func.sdc ECO_SPEF_BEFORE=$(ECO_CHANGE)/base.spef ECO_SPEF_AFTER=$(ECO_CHANGE)/exit_lost.spef \
+	  ECO_REPORT=$(ECO_CHANGE)/exit_lost.txt ECO_DRC=$(ECO_CHANGE)/exit_lost_drc.rpt ECO_OUT=$@ \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(LAYOUT_CORES) eco/helm_cfg_eco/exit_lost.tcl > $(ECO_CHANGE)/exit_lost.log 2>&1 \
+	  || (tail -20 $(ECO_CHANGE)/exit_lost.log; exit 1)
+	cat $(ECO_CHANGE)/exit_lost.txt
 
-$(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP)/exit_lost.odb
+$(ECO_CHANGE_RESULTS)/6_final.def: $(ECO_CHANGE)/exit_lost.odb
 	mkdir -p $(@D)
-	cp $< $(ECO_TOP_RESULTS)/6_final.odb
-	LAYOUT_DB=$(ECO_TOP_RESULTS)/6_final.odb LAYOUT_DEF=$@ $(LAYOUT_PNR) -exit -no_splash flow/common/write_def.tcl > $(ECO_TOP)/write_def.log 2>&1
+	cp $< $(ECO_CHANGE_RESULTS)/6_final.odb
+	LAYOUT_DB=$(ECO_CHANGE_RESULTS)/6_final.odb LAYOUT_DEF=$@ $(LAYOUT_PNR) -exit -no_splash flow/common/write_def.tcl > $(ECO_CHANGE)/write_def.log 2>&1
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(LAYOUT_BUILD)/helm_slice/final.def
-	mkdir -p $(ECO_TOP)/logs/asap7/helm_cfg/base
+$(ECO_CHANGE_RESULTS)/6_final.gds: $(ECO_CHANGE_RESULTS)/6_final.def $(LAYOUT_BUILD)/helm_slice/final.def
+	mkdir -p $(ECO_CHANGE)/logs/asap7/helm_cfg/base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/helm_cfg/config.mk \
-	  WORK_HOME=$(abspath $(ECO_TOP)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
-	  SLICE_VIEWS=$(abspath $(LAYOUT_SLICE_VIEWS)) do-gds > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
+	  WORK_HOME=$(abspath $(ECO_CHANGE)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
+	  SLICE_VIEWS=$(abspath $(LAYOUT_SLICE_VIEWS)) do-gds > $(ECO_CHANGE)/gds.log 2>&1 || (tail -20 $(ECO_CHANGE)/gds.log; exit 1)
 
-$(ECO_TOP)/final.def: $(ECO_TOP_RESULTS)/6_final.gds
-	cp $(ECO_TOP_RESULTS)/6_final.def $@
-	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final.gds
+$(ECO_CHANGE)/final.def: $(ECO_CHANGE_RESULTS)/6_final.gds
+	cp $(ECO_CHANGE_RESULTS)/6_final.def $@
+	cp $(ECO_CHANGE_RESULTS)/6_final.gds $(ECO_CHANGE)/final.gds
 
-$(ECO_TOP)/helm_cfg_eco_route.png: $(ECO_TOP)/final.def
+$(ECO_CHANGE)/helm_cfg_eco_route.png: $(ECO_CHANGE)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS) $(LAYOUT_LEFS_helm_cfg)" LAYOUT_DEF=$< LAYOUT_PNG=$@ \
-	  $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	  $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl > $(ECO_CHANGE)/picture.log 2>&1
 
 # B0 of the changed top: its database streamed with the B0 slice's GDS
-ECO_TOP_B0         := $(BUILD)/eco/helm_cfg_eco_b0
-ECO_TOP_B0_RESULTS := $(ECO_TOP_B0)/results/asap7/helm_cfg/base
+ECO_CHANGE_B0         := $(BUILD)/eco/helm_cfg_eco_b0
+ECO_CHANGE_B0_RESULTS := $(ECO_CHANGE_B0)/results/asap7/helm_cfg/base
 
-$(ECO_TOP_B0_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/6_final.def
+$(ECO_CHANGE_B0_RESULTS)/6_final.def: $(ECO_CHANGE_RESULTS)/6_final.def
 	mkdir -p $(@D)
-	cp $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.def $(@D)/
+	cp $(ECO_CHANGE_RESULTS)/6_final.odb $(ECO_CHANGE_RESULTS)/6_final.def $(@D)/
 
-$(ECO_TOP_B0_RESULTS)/6_final.gds: $(ECO_TOP_B0_RESULTS)/6_final.def $(ECO_B0)/final.def
-	mkdir -p $(ECO_TOP_B0)/logs/asap7/helm_cfg/base
+$(ECO_CHANGE_B0_RESULTS)/6_final.gds: $(ECO_CHANGE_B0_RESULTS)/6_final.def $(ECO_B0)/final.def
+	mkdir -p $(ECO_CHANGE_B0)/logs/asap7/helm_cfg/base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/helm_cfg/config.mk \
-	  WORK_HOME=$(abspath $(ECO_TOP_B0)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
-	  SLICE_VIEWS=$(abspath $(ECO_B0)/views) do-gds > $(ECO_TOP_B0)/gds.log 2>&1 || (tail -20 $(ECO_TOP_B0)/gds.log; exit 1)
+	  WORK_HOME=$(abspath $(ECO_CHANGE_B0)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
+	  SLICE_VIEWS=$(abspath $(ECO_B0)/views) do-gds > $(ECO_CHANGE_B0)/gds.log 2>&1 || (tail -20 $(ECO_CHANGE_B0)/gds.log; exit 1)
 
-$(ECO_TOP_B0)/final.def: $(ECO_TOP_B0_RESULTS)/6_final.gds
-	cmp $(ECO_TOP_B0_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
-	cp $(ECO_TOP_B0_RESULTS)/6_final.def $@
-	cp $(ECO_TOP_B0_RESULTS)/6_final.gds $(ECO_TOP_B0)/final.gds
+$(ECO_CHANGE_B0)/final.def: $(ECO_CHANGE_B0_RESULTS)/6_final.gds
+	cmp $(ECO_CHANGE_B0_RESULTS)/6_final.def $(ECO_CHANGE_RESULTS)/6_final.def
+	cp $(ECO_CHANGE_B0_RESULTS)/6_final.def $@
+	cp $(ECO_CHANGE_B0_RESULTS)/6_final.gds $(ECO_CHANGE_B0)/final.gds
 
 .PHONY: eco-helm_cfg-synth eco-helm_cfg eco-helm_cfg-eco-b0
-eco-helm_cfg-synth: $(ECO_TOP_SYNTH)
-eco-helm_cfg: $(ECO_TOP)/final.def $(ECO_TOP)/helm_cfg_eco_route.png
-eco-helm_cfg-eco-b0: $(ECO_TOP_B0)/final.def
+eco-helm_cfg-synth: $(ECO_CHANGE_SYNTH)
+eco-helm_cfg: $(ECO_CHANGE)/final.def $(ECO_CHANGE)/helm_cfg_eco_route.png
+eco-helm_cfg-eco-b0: $(ECO_CHANGE_B0)/final.def
