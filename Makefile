@@ -128,7 +128,7 @@ handoff:
 checks-spares:
 	mkdir -p $(BUILD)/checks/spares
 	python3 scripts/spare_cells.py --def $(LAYOUT_BUILD)/helm_slice/final.def --out $(BUILD)/checks/spares/helm_slice.txt
-	python3 scripts/spare_cells.py --def $(ECO_TOP)/final.def --out $(BUILD)/checks/spares/helm_cfg.txt
+	python3 scripts/spare_cells.py --def $(ECO_CHANGE)/final.def --out $(BUILD)/checks/spares/helm_cfg.txt
 
 # Buffers and inverters of each routed level by purpose, with its hold chains,
 # after make signoff. The top reads the slice's typical view for its pins.
