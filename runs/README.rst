@@ -38,4 +38,8 @@ P13        helm_slice  release PASS     +7.6        0          +10.0      0     
 P13 B0     helm_slice  release PASS     +8.1        0          +10.0      0           0      14,450     p13-release-1.0.rst
 P13        helm_cfg    release PASS     +85.8       0          +12.2      0           0      126,042    p13-release-1.0.rst
 P13 B0     helm_cfg    release PASS     +65.4       0          +12.2      0           0      126,042    p13-release-1.0.rst
+P14        helm_slice  sign-off PASS    +6.7        0          +8.7       0           0      14,350     p14-release-1.1-base.rst
+P14 B0     helm_slice  sign-off PASS    +4.3        0          +8.7       0           0      14,350     p14-release-1.1-base.rst
+P14        helm_cfg    sign-off PASS    +83.1       0          +9.6       0           0      125,753    p14-release-1.1-base.rst
+P14 B0     helm_cfg    sign-off PASS    +62.7       0          +9.6       0           0      125,753    p14-release-1.1-base.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
