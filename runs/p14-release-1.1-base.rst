@@ -42,8 +42,25 @@ top      23        345    46, 41 on ``clk`` and 5 on     median 7.3 um, worst 14
                           ``apb_clk``
 =======  ========  =====  =============================  ===========================
 
-The spares are 1.58% of the slice's 13,278 cells and 1.60% of the top's
-21,563 (``make checks-spares``). The slice's floorplan, outline and die area
+=====================  =====  =====
+kind                   slice  top
+=====================  =====  =====
+SDFHx1 (scan flop)     28     46
+NAND2x1                28     46
+NOR2x1                 28     46
+INVx1                  28     46
+AOI21x1                14     23
+OAI21x1                14     23
+AO22x1                 14     23
+XOR2x1                 14     23
+BUFx2                  14     23
+TIEHIx1                14     23
+TIELOx1                14     23
+all                    210    345
+=====================  =====  =====
+
+All are LVT. The spares are 1.58% of the slice's 13,278 cells and 1.60% of
+the top's 21,563 (``make checks-spares``). The slice's floorplan, outline and die area
 did not change, nor did the top's floorplan, channels, bus hops and grid.
 
 Figures
