@@ -180,7 +180,8 @@ def main():
         for path in scripts:
             round_number = re.search(r"round(\d+)\.tcl$", path.name)
             contents = (f"ECO round {round_number[1]}" if round_number else
-                        f"the function change, as a patch on the frozen {path.stem}" if path.suffix == ".patch" else
+                        "the function change to the frozen " + ("RTL" if path.stem == "rtl" else "model and bench") + ", as a patch"
+                        if path.suffix == ".patch" else
                         "the metal-only ECO of the function change" if path.suffix == ".tcl" and "round" not in path.name
                         and path.parent.name != "eco" else
                         "procedures that the ECO rounds share" if path.suffix == ".tcl" else
