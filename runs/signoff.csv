@@ -33,6 +33,40 @@ helm_cfg_b0,setup_slack_ns,0.062663
 helm_cfg_b0,synth_cells,5169
 helm_cfg_b0,timed_endpoints,21077
 helm_cfg_b0,wire_length_um,478168
+helm_cfg_eco,bench_context_rate_pct,100
+helm_cfg_eco,bench_kernel_gap_cycles,7
+helm_cfg_eco,bench_kernel_load_cycles,2089
+helm_cfg_eco,bench_start_latency_cycles,6
+helm_cfg_eco,cell_area_um2,2361.8
+helm_cfg_eco,core_area_um2,144884
+helm_cfg_eco,die_area_um2,150077
+helm_cfg_eco,excepted_endpoints,472
+helm_cfg_eco,exceptions,8
+helm_cfg_eco,hold_slack_ns,0.009621
+helm_cfg_eco,max_delays_ns,11.0582
+helm_cfg_eco,period_ns,1.0582
+helm_cfg_eco,power_mw,220.986
+helm_cfg_eco,setup_slack_ns,0.083135
+helm_cfg_eco,synth_cells,5203
+helm_cfg_eco,timed_endpoints,21079
+helm_cfg_eco,wire_length_um,478382
+helm_cfg_eco_b0,bench_context_rate_pct,100
+helm_cfg_eco_b0,bench_kernel_gap_cycles,7
+helm_cfg_eco_b0,bench_kernel_load_cycles,2089
+helm_cfg_eco_b0,bench_start_latency_cycles,6
+helm_cfg_eco_b0,cell_area_um2,2361.8
+helm_cfg_eco_b0,core_area_um2,144884
+helm_cfg_eco_b0,die_area_um2,150077
+helm_cfg_eco_b0,excepted_endpoints,472
+helm_cfg_eco_b0,exceptions,8
+helm_cfg_eco_b0,hold_slack_ns,0.009621
+helm_cfg_eco_b0,max_delays_ns,11.0173
+helm_cfg_eco_b0,period_ns,1.01725
+helm_cfg_eco_b0,power_mw,225.463
+helm_cfg_eco_b0,setup_slack_ns,0.062717
+helm_cfg_eco_b0,synth_cells,5203
+helm_cfg_eco_b0,timed_endpoints,21079
+helm_cfg_eco_b0,wire_length_um,478382
 helm_slice,bench_context_rate_pct,100
 helm_slice,bench_kernel_gap_cycles,7
 helm_slice,bench_kernel_load_cycles,2089
