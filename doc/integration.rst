@@ -7,11 +7,11 @@ end, and strips of port buffers along the north and south edges. In the core it
 sits between the functional-unit array to its south and the data-memory block
 to its north, with the VLIW front end, the AXI interconnect and the APB bridge
 to its east. This note is for the team that places it, and for whoever places
-the slice again. Each figure names the run it comes from. Release 1.0 (run
-P13) signs off both levels at both steppings, on layouts equal to run P12's,
-so figures of either run hold for the release. Runs P1 to P10 were laid out
-with channels of 10.368 um, and run P11 was the first with the 9.936 um
-channels described below.
+the slice again. Each figure names the run it comes from. Release 1.1 (run
+P15) signs off both levels at both steppings, and the section Release 1.1 at
+the end says what changed since release 1.0 (run P13). Runs P1 to P10 were
+laid out with channels of 10.368 um, and run P11 was the first with the
+9.936 um channels described below.
 
 Floorplan
 ---------
@@ -115,9 +115,10 @@ top, workload power          221.2 mW           225.7 mW          P12
 ===========================  =================  ================  ============
 
 The top's figure is the whole block. Its sign-off report counts each
-``helm_slice`` with the 49.74 mW of the slice's own run, so the top's
-221.2 mW holds the four slices, the top's three SRAMs and the top's own
-cells. In release 1.0 (run P13) the parts are:
+``helm_slice`` with the power of the slice's own run (49.74 mW in release
+1.0), so the top's figure holds the four slices, the top's three SRAMs and the
+top's own cells, and must not be added to the slices'. In release 1.0 (run
+P13) the parts are:
 
 =================  =========  ==================================================
 part               power      what it includes
@@ -137,7 +138,9 @@ The macro and cell totals are those of each run's sign-off report. The hold
 buffers' share is the per-instance power table of the same run summed over
 the cells that the buffer census counts as hold buffers (9,724 at the top and
 2,183 in the slice, those named hold and the HB1 delay cells). All of these
-rest on the SRAMs' typical views and are estimates.
+rest on the SRAMs' typical views and are estimates. Release 1.1's figures
+(run P15) are made up the same way: 221.0 mW at A0, with each slice at
+49.70 mW.
 
 Clock
 -----
@@ -354,7 +357,8 @@ file, under a0/ or b0/                     contents
 ``<level>.sdc``                            fixed at the stepping's
 ``<level>/pin_order.cfg``                  pin order by edge, layer and span
 ``<level>/<level>.scan_chains``            chain order with the inversion at each flop
-``eco/`` (b0 only)                         the ECO round scripts
+``eco/``                                   release 1.1's patches and metal-only ECO
+                                           script, and in b0 the round scripts
 =========================================  ==============================================
 
 A parent picks B0 by reading the b0 folder in place of the a0 folder, as a
@@ -362,3 +366,57 @@ whole. The top's B0 layout carries the B0 slice, and its B0 sign-off read the
 B0 slice's views, so A0 and B0 files must not be mixed. The SDC sources the
 sign-off's sdc.tcl for the mean clock arrival, so a parent's timer needs that
 file too.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERROR[3]``, an exit lost to an abort, to the top's
+registers (Helmsmana-CFG interface specification, section Registers), and
+nothing else changes at the pins. The block had gone to tapeout, so the bit
+was added in metal only, from spare cells that release 1.1's base carries at
+both levels (runs P14 and P15).
+
+==========================  =============================================================
+what                        change since release 1.0
+==========================  =============================================================
+ports, pins, pin order      none, at either level
+slice outline and pins      none: the same floorplan and pin order files
+slice layout                laid out again with 14 spare clusters (210 cells); no change
+                            of function, so its netlist differs from 1.0's only by the
+                            spares and by repair
+slice abstract and views    written again from the new layout, as every release does
+top layout                  laid out again with 23 spare clusters (345 cells), then the
+                            metal-only ECO; the clock tree, bus hops, grid and channels
+                            keep their plan
+top function                ``ERROR[3]`` at 0x808, set one edge before ``ERROR[1]``
+                            when an exit and an abort come at one edge, cleared by a
+                            write of 1
+==========================  =============================================================
+
+A parent picks release 1.1 by taking the a0 or b0 folder of its hand-off as a
+whole. Release 1.1's top GDS carries release 1.1's slice, and its sign-off
+read release 1.1's slice views, so files of the two releases must not be
+mixed: a 1.0 slice view under a 1.1 top would time the wrong slice. The
+figures in the sections above are release 1.1's where they name run P14 or
+P15, and otherwise hold for both releases.
+
+===========================  =================  ================  ============
+figure, release 1.1          A0                 B0                run
+===========================  =================  ================  ============
+slice, static drop           0.33% (VDD)        0.34% (VDD)       P14
+slice, workload power        49.7 mW            50.7 mW           P14
+top, static drop             1.29% VDD,         1.32% VDD,        P15
+                             1.09% VSS          1.12% VSS
+top, workload power          221.0 mW           225.5 mW          P15
+===========================  =================  ================  ============
+
+=======  ========  ===================  ========  =========  ===========
+level    stepping  verdict              setup SS  hold FF    run
+=======  ========  ===================  ========  =========  ===========
+slice    A0        SIGNOFF PASS         +6.7 ps   +8.7 ps    P15
+slice    B0        SIGNOFF PASS         +4.3 ps   +8.7 ps    P15
+top      A0        SIGNOFF PASS         +83.1 ps  +9.6 ps    P15
+top      B0        SIGNOFF PASS         +62.7 ps  +9.6 ps    P15
+flat     A0        passed               +78.0 ps  +9.6 ps    P15
+flat     B0        passed               +57.6 ps  +9.6 ps    P15
+=======  ========  ===================  ========  =========  ===========
