@@ -232,9 +232,13 @@ delays taken out. The flow's hold repair added 3,959 buffers after global routin
 3,996 after routing while only eight and three ends were under its 5 ps
 margin, so most of them went to paths that already met the margin.
 
-The hold buffers stand in this release, with 760 um2 and 2.3 mW at the top
+Release 1.1's base (run P14) came out with fewer: 7,694 hold buffers at the
+top (4,719 on ``cfg_word``, 980 on ``ldst_out`` and 774 on ``ldst_in``) and
+2,082 in each slice, by the same census.
+
+The hold buffers stand in release 1.0, with 760 um2 and 2.3 mW at the top
 (Helmsmana-CFG integration, section Supplies) and 176 um2 and 0.3 mW in each
-slice. Their recovery is later work.
+slice, and in release 1.1. Their recovery is later work.
 
 Scan
 ----
