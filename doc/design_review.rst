@@ -350,7 +350,8 @@ simulation (``+test=exits,abort``).
        catches 28 of 30 and 20 of 20, with the same two survivors as
        release 1.0. None of its draw falls on the new logic, so each of its
        operators, its reset and its read bit were also mutated one at a
-       time, and all 17 mutants fail ``+test=exit_lost``.
+       time, and all 17 mutants failed ``+test=exit_lost`` (runs not kept in
+       the repository).
    * - R26
      - A core reset of one to three cycles that begins just after an
        ``apb_clk`` edge, then an APB access to a core register begun right

@@ -42,4 +42,8 @@ P14        helm_slice  sign-off PASS    +6.7        0          +8.7       0     
 P14 B0     helm_slice  sign-off PASS    +4.3        0          +8.7       0           0      14,350     p14-release-1.1-base.rst
 P14        helm_cfg    sign-off PASS    +83.1       0          +9.6       0           0      125,753    p14-release-1.1-base.rst
 P14 B0     helm_cfg    sign-off PASS    +62.7       0          +9.6       0           0      125,753    p14-release-1.1-base.rst
+P15        helm_slice  release PASS     +6.7        0          +8.7       0           0      14,350     p15-release-1.1.rst
+P15 B0     helm_slice  release PASS     +4.3        0          +8.7       0           0      14,350     p15-release-1.1.rst
+P15        helm_cfg    release PASS     +83.1       0          +9.6       0           0      125,753    p15-release-1.1.rst
+P15 B0     helm_cfg    release PASS     +62.7       0          +9.6       0           0      125,753    p15-release-1.1.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
