@@ -13,10 +13,11 @@ GDS, their views, the slice's B0 round and its proof, the patches, the
 synthesis of the patched RTL, the ECO and the streams of the changed top at
 A0 and B0), the sign-off command with ``--record`` on the four final
 configurations, the slices two at a time and then the tops two at a time, and
-``make -k checks checks-flat-timing-b0 checks-spares``. It started at 18:20 and ended at 20:07, 107 minutes on 15 cores that
-other runs shared, and every step exited 0. Every layout
-equals the one built in the working tree: the DEFs of both levels, of the
-slice's B0 round and of the changed top are the same files byte for byte.
+``make -k checks checks-flat-timing-b0 checks-spares``. It started at 18:20
+and ended at 20:07, 107 minutes on 15 cores that other runs shared, and every
+step exited 0. Every layout equals the one built in the working tree: the DEFs
+of both levels, of the slice's B0 round and of the changed top are the same
+files byte for byte.
 
 The ECO
 -------
@@ -49,10 +50,10 @@ the loop controller and the north ones (01, 18) by the core registers.
 it meets the exit logic. A first version used the NAND2 of the cluster
 nearest the port buffer, 13 um from that net's driver, and cost the exit
 path 15.6 ps of setup. With the NAND2 of the cluster nearest the first gate
-that reads ``array_exit``, 10 um away, the loss is 11.8 ps.
-The wires of 21 nets whose pins changed were destroyed, and the router
-routed them again (global routing incremental, then detailed routing of the
-whole top, with 0 violations). The sign-off's frozen check counts 22 nets
+that reads ``array_exit``, 10 um away, the loss is 11.8 ps. The wires of 21
+nets whose pins changed were destroyed, and the router routed them again
+(global routing incremental, then detailed routing of the whole top, with 0
+violations). The sign-off's frozen check counts 22 nets
 routed again, one more than the script touched.
 
 =========================  =============  =============  ==================
