@@ -371,7 +371,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds ``ERROR[3]``, an exit lost to an abort, to the top's
-registers (Helmsmana-CFG interface specification, section Registers), and
+registers (Helmsmana-CFG interface specification, section APB registers), and
 nothing else changes at the pins. The block had gone to tapeout, so the bit
 was added in metal only, from spare cells that release 1.1's base carries at
 both levels (runs P14 and P15).
