@@ -173,14 +173,13 @@ configuration          draws                  distinct windows   release
 =====================  =====================  =================  ==========
 helm_slice             sign-off, seeds 1-4    140 of 324         123
 helm_slice_b0          sign-off, seeds 1-4    140 of 324         123
-helm_cfg_eco           sign-off, seeds 1-3    659 of 1,534       556
-helm_cfg_eco_b0        sign-off, seeds 1-3    659 of 1,534       556
+helm_cfg_eco           sign-off, seeds 1-4    741 of 1,534       556
+helm_cfg_eco_b0        sign-off, seeds 1-4    741 of 1,534       556
 =====================  =====================  =================  ==========
 
-The slices got five draws each. The tops got four each, not five: a top draw
-took 55 to 100 minutes with the release runs on the same cores and 31
-minutes after them, against about 33 minutes alone, and the fifth did not fit
-in the time of this release's work. The windows not drawn were not checked.
+Every configuration got five draws. A top draw took 55 to 100 minutes beside
+the release runs and 29 to 31 minutes after them, two at a time. The windows
+not drawn were not checked.
 
 .. image:: p15-helm_cfg-route.png
    :width: 700
