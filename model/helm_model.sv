@@ -33,6 +33,13 @@ package helm_model_pkg;
   localparam int LOADER_STALL = 400;
   localparam int HISTORY = 4096;
 
+  // The core makes a register access at the fourth clk edge after the apb_clk edge that raises the
+  // request: the synchronizer's two flops, the capture of the held request and the access itself.
+  localparam int CORE_ACCESS_EDGES = 4;
+
+  // ERROR[3] is checked edge by edge on its own, not in the register's window
+  localparam logic [31:0] EXIT_LOST = 32'h8;
+
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   function automatic longint later(longint a, longint b);
@@ -370,6 +377,12 @@ package helm_model_pkg;
     logic [31:0]  error_value;
     logic [31:0]  error_unsure;
     longint       error_set_latest[3];
+    bit           lost_event[HISTORY];
+    bit           lost_reset[HISTORY];
+    bit           lost_may0[HISTORY];
+    bit           lost_may1[HISTORY];
+    bit           exit_lost_now;
+    longint       lost_edges[$];
     logic [31:0]  kernels_count;
     logic [31:0]  loads_count;
     logic [31:0]  displayed_count;
@@ -464,6 +477,8 @@ package helm_model_pkg;
     int      loads_abandoned;
     int      prefetches_dropped;
     longint  last_drop_cycle;
+    int      exits_lost;
+    int      exit_lost_races;
 
     function new(logic [31:0] seed_value, int bank_count);
       seed = seed_value;
@@ -502,6 +517,14 @@ package helm_model_pkg;
       prefetches_dropped = 0;
       last_drop_cycle = -100;
       last_word_known = 0;
+      exits_lost = 0;
+      exit_lost_races = 0;
+      foreach (lost_may0[i]) begin
+        lost_event[i] = 0;
+        lost_reset[i] = 1;
+        lost_may0[i] = 1;
+        lost_may1[i] = 0;
+      end
       reset_core_state(0);
     endfunction
 
@@ -530,10 +553,10 @@ package helm_model_pkg;
       end
       ctrl_history.reset_to(0, 32'hffff_ffff, at);
       error_value = 0;
-      error_unsure = 0;
+      error_unsure = EXIT_LOST;
       foreach (error_set_latest[i])
         error_set_latest[i] = -100;
-      error_history.reset_to(0, 32'hffff_ffff, at);
+      error_history.reset_to(0, ~EXIT_LOST, at);
       kernels_count = 0;
       kernels_history.reset_to(0, 32'hffff_ffff, at);
       loads_count = 0;
@@ -737,6 +760,94 @@ package helm_model_pkg;
           error_unsure[i] = (error_set_latest[i] >= t0 - 2);
         end
       error_history.change(error_value, error_value, ~error_unsure, t0, t1 + 2);
+    endfunction
+
+    // ERROR[3] after each edge, as the values it may hold: set by an exit lost at that edge, 0 in reset
+    function void track_exit_lost();
+      int slot;
+      int previous;
+      slot = int'(now % HISTORY);
+      previous = int'((now + HISTORY - 1) % HISTORY);
+      lost_event[slot] = exit_lost_now;
+      lost_reset[slot] = core_state != CORE_RUN;
+      if (lost_reset[slot]) begin
+        lost_may0[slot] = 1;
+        lost_may1[slot] = 0;
+      end else if (exit_lost_now) begin
+        lost_may0[slot] = 0;
+        lost_may1[slot] = 1;
+      end else begin
+        lost_may0[slot] = lost_may0[previous];
+        lost_may1[slot] = lost_may1[previous];
+      end
+    endfunction
+
+    // A write of 1 to ERROR[3] clears it at the edge at which the core makes the write, unless an exit is
+    // lost at that same edge. The write is seen only when it completes, so the edges since are replayed.
+    // With the edge not known, every edge of the window may be the one.
+    function void clear_exit_lost(longint lo, longint hi);
+      bit merged0[$];
+      bit merged1[$];
+      bit v0;
+      bit v1;
+      int slot;
+      if (hi > now)
+        hi = now;
+      if (lo < now - HISTORY + 8)
+        lo = now - HISTORY + 8;
+      for (longint k = lo; k <= now; k++) begin
+        merged0.push_back(0);
+        merged1.push_back(0);
+      end
+      for (longint c = lo; c <= hi; c++) begin
+        v0 = 1;
+        v1 = 0;
+        for (longint k = lo; k <= now; k++) begin
+          slot = int'(k % HISTORY);
+          if (k < c) begin
+            v0 = lost_may0[slot];
+            v1 = lost_may1[slot];
+          end else if (lost_reset[slot] || (k == c && !lost_event[slot])) begin
+            v0 = 1;
+            v1 = 0;
+          end else if (lost_event[slot]) begin
+            v0 = 0;
+            v1 = 1;
+          end
+          merged0[k - lo] |= v0;
+          merged1[k - lo] |= v1;
+        end
+      end
+      for (longint k = lo; k <= now; k++) begin
+        slot = int'(k % HISTORY);
+        lost_may0[slot] = merged0[k - lo];
+        lost_may1[slot] = merged1[k - lo];
+      end
+    endfunction
+
+    // A read returns ERROR[3] as it stands before the edge at which the core takes the data, some edge
+    // from lo to hi
+    function void check_exit_lost_read(logic observed, longint lo, longint hi);
+      int slot;
+      bit can0;
+      bit can1;
+      can0 = 0;
+      can1 = 0;
+      for (longint k = lo - 1; k <= hi - 1 && k <= now; k++) begin
+        slot = int'(k % HISTORY);
+        can0 |= lost_may0[slot];
+        can1 |= lost_may1[slot];
+      end
+      if (!((observed === 1'b1 && can1) || (observed === 1'b0 && can0)))
+        fail($sformatf("ERROR[3] reads %b, expected %b (data taken at edge %0d%s)", observed, can1,
+                       hi, (lo == hi) ? "" : $sformatf(", or from edge %0d", lo)));
+    endfunction
+
+    function bit exit_lost_between(longint first, longint last);
+      foreach (lost_edges[i])
+        if (lost_edges[i] >= first && lost_edges[i] <= last)
+          return 1;
+      return 0;
     endfunction
 
     function void count_kernel(longint earliest, longint latest);
@@ -1533,6 +1644,7 @@ package helm_model_pkg;
             fail("array_exit or array_status unknown while a context executes");
           status_accepted = (pins.array_status !== 4'h0);
           exit_accepted = (pins.array_exit === 1'b1) && !run.exit_taken && !status_accepted;
+          exit_lost_now = (pins.array_exit === 1'b1) && !run.exit_taken && status_accepted;
         end
         behind = 0;
         for (int k = 0; k < 5; k++)
@@ -1552,6 +1664,13 @@ package helm_model_pkg;
           run.aborted = 1;
           run.status_value = int'(pins.array_status);
           set_error_bits(32'h2, 32'h000f_0000, {12'h0, pins.array_status, 16'h0}, now + 1, now + 6);
+        end
+        if (exit_lost_now) begin
+          exits_lost++;
+          lost_edges.push_back(now);
+          if (lost_edges.size() > 64)
+            void'(lost_edges.pop_front());
+          note("exit lost to an abort");
         end
         if (upcoming.wrap)
           run.wraps++;
@@ -1628,6 +1747,12 @@ package helm_model_pkg;
 
     // One clk edge: pins hold the values of the cycle just ended
     function void step(helm_pins_t p);
+      exit_lost_now = 0;
+      step_edge(p);
+      track_exit_lost();
+    endfunction
+
+    function void step_edge(helm_pins_t p);
       now++;
       pins = p;
 
@@ -1793,6 +1918,15 @@ package helm_model_pkg;
       return t0 >= reset_fall && (core_state != CORE_RUN || t0 < reset_out);
     endfunction
 
+    // The edge of a core register access whose request rose at an apb_clk edge after edge request_now,
+    // or -1 where resets leave it open
+    function longint access_edge(longint t0, longint t1, longint request_now, bit apb_early);
+      if (request_now < 0 || apb_early || reset_during(t0, t1) || began_in_reset(t0) || core_state != CORE_RUN ||
+          request_now < reset_out)
+        return -1;
+      return request_now + CORE_ACCESS_EDGES;
+    endfunction
+
     // A DESC_HI write begins: it lands somewhere before its completion
     function void commit_begin(int d, logic [31:0] high, longint t0);
       commit_value[d] = {high, staging};
@@ -1879,10 +2013,11 @@ package helm_model_pkg;
     // 7 CONTEXTS, 8 LOADS, 9 STAGE, 10 not in the map
     function void apb_complete(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
                                logic error, longint t0, longint t1, int cycles, bit aborted,
-                               bit apb_early = 0);
+                               bit apb_early = 0, longint request_now = -1);
       int kind;
       int index;
       bit apb_domain;
+      longint made;
       kind = decode(address, index);
       if (aborted) begin
         if (write && kind == 1)
@@ -1945,8 +2080,17 @@ package helm_model_pkg;
       if (write) begin
         if (kind == 2)
           ctrl_history.change({28'h0, wdata[3:0]}, {28'h0, wdata[3:0]}, 32'hffff_ffff, t0, t1 + 2);
-        if (kind == 4)
+        if (kind == 4) begin
           clear_error_bits(wdata[2:0], t0, t1);
+          made = access_edge(t0, t1, request_now, apb_early);
+          if (wdata[3] && made >= 0) begin
+            clear_exit_lost(made, made);
+            if (lost_event[made % HISTORY])
+              exit_lost_races++;
+          end else if (wdata[3]) begin
+            clear_exit_lost(t0, t1 + 2);
+          end
+        end
         return;
       end
       case (kind)
@@ -1969,8 +2113,15 @@ package helm_model_pkg;
         2: if (!ctrl_history.allows(rdata, t0, t1 + 2))
              fail($sformatf("CTRL reads %h, expected%s", rdata, ctrl_history.describe(t0, t1 + 2)));
         3: defer(3, t0, t1, rdata, t1 + 4);
-        4: if (!error_history.allows(rdata, t0 - 2, t1 + 2))
-             fail($sformatf("ERROR reads %h, expected%s", rdata, error_history.describe(t0 - 2, t1 + 2)));
+        4: begin
+          if (!error_history.allows(rdata, t0 - 2, t1 + 2))
+            fail($sformatf("ERROR reads %h, expected%s", rdata, error_history.describe(t0 - 2, t1 + 2)));
+          made = access_edge(t0, t1, request_now, apb_early);
+          if (made >= 0)
+            check_exit_lost_read(rdata[3], made, made);
+          else
+            check_exit_lost_read(rdata[3], t0 - 2, t1 + 2);
+        end
         5: if (!tag_history[index].allows(rdata, t0 - 2, t1 + 2))
              fail($sformatf("TAG_%0d reads %h, expected%s", index, rdata, tag_history[index].describe(t0 - 2, t1 + 2)));
         6: if (!kernels_history.allows(rdata, t0 - 2, t1 + 2))

@@ -231,6 +231,10 @@ module helm_tb;
     if (bench.array_last_status != 4'h0 && model.status_acceptable_now() && executing.valid &&
         !model.issue_at(model.now - 3).valid)
       status_drive = bench.array_last_status;
+    if (model.now + 1 == bench.exit_edge)
+      exit_drive = 1;
+    if (model.now + 1 == bench.status_edge)
+      status_drive = bench.edge_status;
     bus.array_exit = exit_drive;
     bus.array_status = status_drive;
     for (int i = 0; i < 32; i++)
