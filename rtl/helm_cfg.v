@@ -161,6 +161,7 @@ module helm_cfg (
     wire        context_issued;
     wire        abort_event;
     wire [3:0]  abort_status;
+    wire        exit_lost;
     wire [3:0]  axi_id;
 
     // Issue and fill buses
@@ -223,7 +224,8 @@ module helm_cfg (
         .command_full       (command_full),
         .context_issued     (context_issued),
         .abort_event        (abort_event),
-        .abort_status       (abort_status)
+        .abort_status       (abort_status),
+        .exit_lost          (exit_lost)
     );
 
     helm_bank_tags u_tags (
@@ -393,6 +395,7 @@ module helm_cfg (
         .load_kernel    (load_event_kernel),
         .abort_event    (abort_event),
         .abort_status   (abort_status),
+        .exit_lost      (exit_lost),
         .axi_id         (axi_id)
     );
 

@@ -43,6 +43,7 @@ module helm_core_regs (
     input  wire [7:0]                  load_kernel,
     input  wire                        abort_event,
     input  wire [3:0]                  abort_status,
+    input  wire                        exit_lost,
 
     output reg  [3:0]                  axi_id
 );
@@ -106,7 +107,7 @@ module helm_core_regs (
     );
 
     // Error register
-    reg [2:0] error_flags;
+    reg [3:0] error_flags;
     reg [7:0] error_kernel;
     reg [3:0] error_abort;
 
@@ -119,7 +120,7 @@ module helm_core_regs (
         case (address)
             10'h200: register_value = {28'd0, axi_id};
             10'h201: register_value = {29'd0, command_full, loader_busy, kernel_running};
-            10'h202: register_value = {12'd0, error_abort, error_kernel, 5'd0, error_flags};
+            10'h202: register_value = {12'd0, error_abort, error_kernel, 4'd0, error_flags};
             10'h208: register_value = kernels;
             10'h209: register_value = contexts;
             10'h20a: register_value = loads;
@@ -210,13 +211,14 @@ module helm_core_regs (
     // Error flags, where a new event wins over a clear in the same cycle
     always @(posedge clk) begin
         if (!rst_n) begin
-            error_flags <= 3'd0;
+            error_flags <= 4'd0;
             error_kernel <= 8'd0;
             error_abort <= 4'd0;
         end else begin
             error_flags[0] <= load_failed || (error_flags[0] && !(error_clear && wdata[0]));
             error_flags[1] <= abort_event || (error_flags[1] && !(error_clear && wdata[1]));
             error_flags[2] <= load_invalid || (error_flags[2] && !(error_clear && wdata[2]));
+            error_flags[3] <= exit_lost || (error_flags[3] && !(error_clear && wdata[3]));
             if (load_failed) begin
                 error_kernel <= load_kernel;
             end

@@ -61,7 +61,8 @@ module helm_loop_ctrl (
     output wire                        command_full,
     output wire                        context_issued,
     output reg                         abort_event,
-    output reg  [3:0]                  abort_status
+    output reg  [3:0]                  abort_status,
+    output wire                        exit_lost
 );
 
     localparam integer BANKS = `HELM_BANKS;
@@ -339,6 +340,7 @@ module helm_loop_ctrl (
     // The exit and status pins reach only these selects, so the loop closes in one cycle
     wire take_exit = array_exit && accept_exit;
     assign take_abort = |array_status && accept;
+    assign exit_lost = take_exit && take_abort;
 
     // Status is taken from every executed context of the kernel, the last one included, until one aborts it
     wire [15:0] mask_next = take_abort ? 16'd0 : (take_exit ? exit_mask : stay_mask);
