@@ -65,8 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=normal",
-      "+test=exits",
-      "+test=abort",
+      "+test=exits,abort",
       "+test=prefetch",
       "+test=axi_error",
       "+test=backpressure",
@@ -75,7 +74,8 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=exit_lost"
     ]
   },
   "spec": "doc/interface.rst",
