@@ -19,10 +19,7 @@ CHECKS_SRAM_LIBS := $(addprefix $(LAYOUT_NLDM)/,$(addsuffix .lib,$(CHECKS_MACROS
 
 # The newest stage of a level that is not older than its placement, from a list
 # of stages. It is called inside the rules below, which eval expands once more.
-# A level's routed checks read its final database: the top's is the one that
-# release 1.1's metal-only change left, beside its base
 checks_results = $(or $(CHECKS_RESULTS_$(1)),$(call layout_results,$(1)))
-CHECKS_RESULTS_helm_cfg = $(ECO_CHANGE_RESULTS)
 checks_database = for stage in $(2); do file=$(call checks_results,$(1))/$$$$stage.odb; \
   if [ -f $$$$file ] && ! [ $$$$file -ot $(call layout_results,$(1))/3_6_place_repair_timing.odb ]; then echo $$$$file; break; fi; done
 

@@ -43,7 +43,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
   SDC_FILE=$(abspath $(call layout_sdc,$(1))) LEVEL_SDC_FILE=$(abspath $(call layout_sdc,$(1))) \
-  $(LAYOUT_HOOKS_$(1))
+  LAYOUT_HOLD_TCL=$(CURDIR)/tools/layout_hold.tcl $(LAYOUT_HOOKS_$(1))
 
 LAYOUT_SLICE_RTL := rtl/helm_slice.v rtl/helm_sram_64x256.v rtl/helm_clock_gate.v
 
@@ -110,16 +110,17 @@ $(LAYOUT_BUILD)/$(1)/$(1)_place.png: $(LAYOUT_BUILD)/$(1)/$(1)_place.def
 # Clock tree from the repaired placement, which the stock flow would skip
 $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_repair_timing.odb \
     flow/common/cts_pre.tcl flow/common/cts_post.tcl $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
-    $(if $(filter helm_cfg,$(1)),tools/layout_cts.tcl)
+    $(if $(filter helm_cfg,$(1)),tools/layout_cts.tcl) tools/layout_hold.tcl
 	cp $$< $(call layout_results,$(1))/3_place.odb
 	$(call layout_flow,$(1)) do-cts
 
-$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl)
+$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl) tools/layout_hold.tcl
 	$(call layout_flow,$(1)) do-5_1_grt
 
 LAYOUT_EXTRACT := flow/common/routed_wires.tcl flow/common/extract.tcl
 
-$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl $(LAYOUT_EXTRACT)
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl $(LAYOUT_EXTRACT) \
+    tools/layout_hold.tcl
 	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb $(wildcard flow/$(1)/final_report_pre.tcl)
