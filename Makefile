@@ -8,25 +8,6 @@ LEVELS := helm_slice helm_cfg
 .PHONY: all
 all: place
 
-# Release 1.1 changes the top's function by a metal-only ECO. The frozen RTL,
-# model and bench stay as they are, and the change is a set of patches in
-# eco/helm_cfg_eco that are applied to a copy here.
-ECO_FUNCTION         := $(BUILD)/eco/helm_cfg_eco
-ECO_FUNCTION_PATCHES := $(sort $(wildcard eco/helm_cfg_eco/*.patch))
-ECO_FUNCTION_FROZEN  := $(wildcard rtl/* model/* tb/*.sv tb/models/* tests/cases/*)
-
-$(ECO_FUNCTION)/source/applied: $(ECO_FUNCTION_PATCHES) $(ECO_FUNCTION_FROZEN)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl model tb tests $(@D)/
-	for change in $(ECO_FUNCTION_PATCHES); do \
-	  patch -d $(@D) -p1 --forward --no-backup-if-mismatch < $$change || exit 1; \
-	done
-	touch $@
-
-.PHONY: eco-function
-eco-function: $(ECO_FUNCTION)/source/applied
-
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/equiv.mk
@@ -42,8 +23,6 @@ ci: ci-function ci-banks ci-layout ci-early
 ci-function:
 	signoff run signoff/helm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_slice
 	signoff run signoff/helm_cfg.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_cfg
-	$(MAKE) $(ECO_FUNCTION)/source/applied
-	signoff run signoff/helm_cfg_eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-helm_cfg_eco
 
 # The bench at one and three banks per slice
 ci-banks:
@@ -61,17 +40,14 @@ ci-early:
 	signoff run signoff/helm_slice.toml --early $(BUILD)/layout/helm_slice/helm_slice_place.def
 	signoff run signoff/helm_cfg.toml --early $(BUILD)/synth/helm_cfg/helm_cfg.v
 
-# Every level from a clean checkout to GDS, the B0 rounds and release 1.1's
-# metal-only ECO included, then the sign-off command on the final layouts and
-# the project's own checks. The base of release 1.1 (the top before its ECO)
-# stands on its own recorded run; make signoff-base runs its configurations.
+# Every level from a clean checkout to GDS and the B0 rounds, then the
+# sign-off command on the final layouts and the project's own checks.
 # Each step is its own make call, so that later steps see the files that earlier ones wrote.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
-SIGNOFF_CONFIGS := helm_slice helm_slice_b0 helm_cfg_eco helm_cfg_eco_b0
-BASE_CONFIGS    := helm_slice helm_slice_b0 helm_cfg helm_cfg_b0
+SIGNOFF_CONFIGS := helm_slice helm_slice_b0 helm_cfg helm_cfg_b0
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-base layouts release drc-seeds handoff
+.PHONY: signoff layouts release drc-seeds handoff
 layouts:
 	$(MAKE) synth-helm_slice synth-helm_cfg
 	$(MAKE) layout-helm_slice-final
@@ -80,16 +56,10 @@ layouts:
 	$(MAKE) layout-helm_cfg-views
 	$(MAKE) eco-helm_slice-b0 eco-helm_slice-b0-views
 	$(MAKE) eco-helm_cfg-b0
-	$(MAKE) eco-function
-	$(MAKE) eco-helm_cfg-synth
-	$(MAKE) eco-helm_cfg eco-helm_cfg-eco-b0
 
 signoff: layouts
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || exit 1; done
 	$(MAKE) -k checks checks-flat-timing-b0 checks-spares
-
-signoff-base: layouts
-	for config in $(BASE_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || exit 1; done
 
 # The release bars on every configuration, after make signoff
 release:
@@ -115,20 +85,19 @@ handoff:
 	  changed=$$(git diff --quiet HEAD -- || echo --uncommitted); \
 	  failed=0; \
 	  python3 scripts/handoff.py --stepping A0 --out $(HANDOFF)/a0 --run '$(HANDOFF_RUN)' --commit $$commit $$changed \
-	    --slice signoff/helm_slice.toml --top signoff/helm_cfg_eco.toml --layout $(LAYOUT_BUILD) \
-	    --eco eco/helm_cfg_eco || failed=1; \
+	    --slice signoff/helm_slice.toml --top signoff/helm_cfg.toml --layout $(LAYOUT_BUILD) || failed=1; \
 	  python3 scripts/handoff.py --stepping B0 --out $(HANDOFF)/b0 --run '$(HANDOFF_RUN)' --commit $$commit $$changed \
-	    --slice signoff/helm_slice_b0.toml --top signoff/helm_cfg_eco_b0.toml --layout $(LAYOUT_BUILD) \
-	    --eco eco --eco eco/helm_cfg_eco --period $(ECO_B0_PERIOD) || failed=1; \
+	    --slice signoff/helm_slice_b0.toml --top signoff/helm_cfg_b0.toml --layout $(LAYOUT_BUILD) \
+	    --eco eco --period $(ECO_B0_PERIOD) || failed=1; \
 	  exit $$failed
 
 # Spare cells of the final layouts: kinds, fixed places, every register within
-# 30 um of a cluster, and the spares that release 1.1's change took
+# 30 um of a cluster
 .PHONY: checks-spares
 checks-spares:
 	mkdir -p $(BUILD)/checks/spares
 	python3 scripts/spare_cells.py --def $(LAYOUT_BUILD)/helm_slice/final.def --out $(BUILD)/checks/spares/helm_slice.txt
-	python3 scripts/spare_cells.py --def $(ECO_CHANGE)/final.def --out $(BUILD)/checks/spares/helm_cfg.txt
+	python3 scripts/spare_cells.py --def $(LAYOUT_BUILD)/helm_cfg/final.def --out $(BUILD)/checks/spares/helm_cfg.txt
 
 # Buffers and inverters of each routed level by purpose, with its hold chains,
 # after make signoff. The top reads the slice's typical view for its pins.

@@ -7,6 +7,10 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The layout tool's hold repair settings, where the make include names them
+if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
+  source $::env(LAYOUT_HOLD_TCL)
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -38,6 +38,19 @@ proc routed_wires { spef } {
   set_propagated_clock [all_clocks]
 }
 
+# Hold repair through the layout tool's settings where the make include names
+# them, else the plain command
+if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
+  source $::env(LAYOUT_HOLD_TCL)
+}
+proc routed_hold_repair { margin } {
+  if { [info commands ::hold_repair] ne {} } {
+    ::hold_repair $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   set spef $::env(RESULTS_DIR)/5_2_route.spef
   set_dont_use $::env(DONT_USE_CELLS)
@@ -46,13 +59,13 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   # Slew, capacitance and fanout on the extracted wires first: the slice's
   # first sign-off found two long nets past the 320 ps slew limit.
   repair_design
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
   # Padding hold here can take setup under its margin on the fill bus, so
   # setup is repaired next, and the few ends that this takes under the hold
   # margin are padded again.
   if { [info exists ::env(ROUTED_SETUP_MARGIN)] } {
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap
-    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+    routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
   }
   detailed_placement
   global_route -end_incremental

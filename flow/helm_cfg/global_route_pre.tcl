@@ -19,3 +19,9 @@ foreach inst [$block getInsts] {
   set area [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr { double($edge) / $dbu } }]
   set_global_routing_region_adjustment $area -layer M6 -adjustment 0.30
 }
+
+# The layout tool's hold repair settings for the step's repair, where the make
+# include names them
+if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
+  source $::env(LAYOUT_HOLD_TCL)
+}

@@ -37,3 +37,9 @@ dict for {part banks} $columns {
     }
   }
 }
+
+# The layout tool's hold repair settings for the step's repair, where the make
+# include names them
+if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
+  source $::env(LAYOUT_HOLD_TCL)
+}
