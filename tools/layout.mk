@@ -109,7 +109,7 @@ $(LAYOUT_BUILD)/$(1)/$(1)_place.png: $(LAYOUT_BUILD)/$(1)/$(1)_place.def
 
 # Clock tree from the repaired placement, which the stock flow would skip
 $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_repair_timing.odb \
-    flow/common/cts_pre.tcl flow/common/cts_post.tcl $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
+    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/input_hold.tcl $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
     $(if $(filter helm_cfg,$(1)),tools/layout_cts.tcl) tools/layout_hold.tcl
 	cp $$< $(call layout_results,$(1))/3_place.odb
 	$(call layout_flow,$(1)) do-cts
