@@ -7,6 +7,8 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] input_hold.tcl]
+
 # The layout tool's hold repair settings, where the make include names them
 if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
   source $::env(LAYOUT_HOLD_TCL)
