@@ -238,7 +238,63 @@ top (4,719 on ``cfg_word``, 980 on ``ldst_out`` and 774 on ``ldst_in``) and
 
 The hold buffers stand in release 1.0, with 760 um2 and 2.3 mW at the top
 (Helmsmana-CFG integration, section Supplies) and 176 um2 and 0.3 mW in each
-slice, and in release 1.1. Their recovery is later work.
+slice, and in release 1.1.
+
+Hold repair from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes the hold buffers back at their causes, class by class. No
+margin is lowered: 8 ps of hold and 30 ps of setup uncertainty, 5% derates,
+fast-corner hold and slow-corner setup in both modes, the port budgets, the
+port-register skew window, and the flow's own hold margins (5 ps after the
+tree and at global routing, 10 ps in the slice and 5 ps at the top on the
+routed wires) stay as they are.
+
+``cfg_word`` and ``ldst_out`` at the top. The repair that the flow runs after
+global routing was repeated on release 1.1's database, with the hold slack of
+every end written before and after it. It reads both corners, hold at the fast
+one, on global-route parasitics, with the clock propagated and the port budgets
+read again on the built tree. The slices are timed through the same views that
+sign-off reads, each written in a session of its own corner. None of that is
+off. The repair reported three ends under its 5 ps margin, the worst at
++1.5 ps, and still added 3,867 buffers. 3,191 of them went to 659
+``cfg_word`` ends and 652 to 132 ``ldst_out`` ends, whose hold slack before it
+ran was at least +21.2 ps (median +27.8 ps) and about +80 ps after. The
+layout tool's repair, unless told otherwise, also pads ends that already meet
+the margin, as far as the rows allow, and the routed repair did the same once
+more from that result (2,336 buffers for two ends under the margin). Every
+hold repair of the flow is now told to pad only the ends under its margin. On
+the same database that repair added four buffers.
+
+``ldst_in`` and ``fill_data``, and the slice's other inputs. An input's budget
+counts from the mean clock arrival, and the whole insertion delay is derated
+on both sides. At the fast corner the data of such a bit leaves at the mean
+arrival derated 5% early, and must reach its register no sooner than that
+register's own arrival derated 5% late, plus 8 ps of uncertainty, the flop's
+hold time (about 6 ps for a falling D) and the routed margin of 10 ps. For
+``fill_data[39]`` in the slice that is a launch at 157.2 ps against a capture
+at 183.4 ps, so the data must arrive after 197.3 ps plus the margin, while the
+port and its port buffer give 15 to 20 ps. Each such bit is short by 20 to
+40 ps. The repair met that with two or three small cells a bit. The layout
+now gives each such bit one delay cell (HB1 to HB4) right after the tree,
+beside its register, the smallest that brings it to the routed margin without
+taking its setup under zero, and leaves only what one cell cannot cover to the
+repair. Neither the clock tree nor a budget between the levels changes, so the
+architecture does not.
+
+Scan shift. A flop's QN drives its neighbour's SI with nothing between, so a
+link whose capture flop is clocked later than its launch flop needs delay. The
+chains are now ordered again once the tree is built: the same flops in each
+chain, the same ends, each chain walked so that a neighbour is fed with the
+skew in its favour, with the wire length kept in view. The repair adds a
+delay cell only where a link still calls for one. No chain crosses a clock
+domain, so no lockup latch is needed.
+
+The rest. The SRAMs' data and address inputs need 50 ps of hold at every
+corner, which a flop's clock-to-output does not give, so they keep one or two
+delay cells a pin. The exit and status inputs (``array_exit``,
+``array_status``) and the APB and AXI inputs take what their budgets ask, a
+cell on a few bits.
 
 Scan
 ----

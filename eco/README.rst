@@ -79,63 +79,23 @@ signoff/helm_slice_b0.toml, whose [frozen] table holds the result to A0's DEF.
 Function change of release 1.1
 ------------------------------
 
-Release 1.1 adds ``ERROR[3]``, an exit lost to an abort, to the top. The
-design had taped out, so the change is made in metal only, on the routed
-database of release 1.1's base, which carries spare cells for it (see the
-plan). The RTL, model and bench of the base stay as they are. The change to
-each is a patch in helm_cfg_eco/, which ``make eco-function`` applies to a
-copy under build/eco/helm_cfg_eco/source. Synthesis of that copy gives the
-golden netlist (``make eco-helm_cfg-synth``), and the sign-off command proves
-the changed layout equal to it.
+Release 1.1 added ``ERROR[3]``, an exit lost to an abort, to the top in metal
+only, on the routed database of its base, from six spare gates and a spare
+flop. From release 1.2 on, ``ERROR[3]`` is in the RTL and both levels are laid
+out again in all layers, so the metal-only ECO, the patched copy of the RTL,
+model and bench, and their sign-off configurations are no longer part of the
+flow. Each release is built from its own commit:
 
-==========================  ==================================================
-file                        what it is
-==========================  ==================================================
-helm_cfg_eco/rtl.patch      the RTL change: ``exit_lost`` in the loop
-                            controller, ``ERROR[3]`` in the core registers
-helm_cfg_eco/bench.patch    the reference model and testbench change,
-                            ``+test=exit_lost`` and the read assertion
-helm_cfg_eco/exit_lost.tcl  the metal-only ECO on the routed base top
-==========================  ==================================================
+=======  =======  ================================================================
+release  commit   where its function change lives
+=======  =======  ================================================================
+1.0      79051c9  no change: the frozen RTL
+1.1      5dbaa9b  eco/helm_cfg_eco (rtl.patch, bench.patch, exit_lost.tcl),
+                  ``make eco-function eco-helm_cfg-synth eco-helm_cfg``,
+                  signoff/helm_cfg_eco.toml and helm_cfg_eco_b0.toml
+1.2      (README) rtl/ itself; the bench and model of release 1.1 are locked in
+                  tb/ and model/
+=======  =======  ================================================================
 
-The ECO takes six gates and a flop from three clusters and joins them to
-existing nets:
-
-=================  ========  ==============================================
-cell               cluster   function
-=================  ========  ==============================================
-NAND2x1            south     ``array_exit`` with ``abort_event``'s D
-                             (``take_abort`` with the core reset applied)
-NOR2x1             south     and ``accept_exit``: the lost exit
-AO22x1             north     clear term: (not clear or not ``wdata[3]``)
-                             with the core running
-AOI21x1            north     next state, inverted: lost exit, or hold
-SDFHx1             north     ``ERROR[3]``, stored inverted, so its QN is the
-                             flag
-INVx1              north     0x202 select from the existing decode
-AO22x1             north     bit 3 of the register value, the flag at 0x202
-=================  ========  ==============================================
-
-Each taken spare is taken only if every input is still on its cluster's tie
-nets, and the script checks the base's structure before it changes anything
-(the clear decode that feeds bits 0 to 2, the core reset register behind the
-running level, and the AO32 where bit 3 of the register value enters
-``core_rdata[3]``). The spares' input pins leave the tie nets, and every net
-whose pins changed loses its wires and is routed again: global routing
-incremental, then detailed routing. No cell is added, moved or resized, so the
-base layers are the base's. The spare flop was a clock tree sink and in a scan
-chain from the start, so the tree and the chains do not change.
-
-``array_exit`` gains a load on the one-cycle exit loop. The ECO takes it at
-the end of its port and hold buffer chain, by the first gate that reads it,
-and the NAND2 comes from the cluster nearest that gate, 10 um away. Setup
-from ``array_exit`` goes from +164.2 to +152.4 ps at A0 on the ECO's own
-extraction, and the new flag's D has +155.4 ps of setup and +23.5 ps of hold
-(run P15). The sign-off figures of both steppings are in the P15 record.
-
-``make eco-helm_cfg`` writes the changed top's DEF, GDS and picture under
-build/eco/helm_cfg_eco, and ``make eco-helm_cfg-eco-b0`` streams its B0
-layout with the B0 slice. Their sign-off configurations are
-signoff/helm_cfg_eco.toml and signoff/helm_cfg_eco_b0.toml, whose [frozen]
-tables hold the result to the base's DEF: base layers, ports, pins, pin order,
-outline and clock tree.
+How the ECO took its spares, and what it cost the exit path, is in that
+commit's copy of this file and in the record of run P15.
