@@ -105,3 +105,60 @@ reason = "held from before the request rises until the acknowledge is seen; the 
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "written before the acknowledge rises and held until the request falls; the APB side samples it when the synchronized acknowledge rises"
+
+# ERROR[3] mutants, each caught by the bench
+[[fault]]
+patch = "tests/faults/error3_set_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_set_no_exit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_set_no_abort.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_set_raw_exit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_set_raw_pins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_no_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_clear_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_clear_no_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_reset_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_read_bit4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error3_read_dropped.patch"
+fails = "bench"
