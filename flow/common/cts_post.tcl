@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] input_hold.tcl]
+input_hold_insert tree
+detailed_placement
+estimate_parasitics -placement
 
 # The layout tool's hold repair settings, where the make include names them
 if { [info exists ::env(LAYOUT_HOLD_TCL)] } {

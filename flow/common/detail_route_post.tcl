@@ -59,6 +59,9 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   # Slew, capacitance and fanout on the extracted wires first: the slice's
   # first sign-off found two long nets past the 320 ps slew limit.
   repair_design
+  source [file join [file dirname [info script]] input_hold.tcl]
+  input_hold_resize
+  input_hold_insert routed
   routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
   # Padding hold here can take setup under its margin on the fill bus, so
   # setup is repaired next, and the few ends that this takes under the hold
@@ -67,6 +70,7 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap
     routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
   }
+  input_hold_release
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5
