@@ -7,6 +7,9 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains by placement and clock arrival, ahead of the hold repair
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 source [file join [file dirname [info script]] input_hold.tcl]
 input_hold_insert tree
 detailed_placement
