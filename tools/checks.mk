@@ -40,8 +40,8 @@ checks-scan-$(1):
 	rm -rf $(CHECKS_BUILD)/scan/$(1)
 	mkdir -p $(CHECKS_BUILD)/scan/$(1)
 	for level in $(1) $(CHECKS_SCAN_BLOCKS_$(1)); do \
-	  database=$(call layout_results,$$$$level)/3_6_place_repair_timing.odb; \
-	  test -f $$$$database || { echo "FAIL scan_shift: no $$$$database"; exit 1; }; \
+	  database=$(LAYOUT_BUILD)/$$$$level/results/asap7/$$$$level/base/6_final.odb; \
+	  test -f $$$$database || { echo "FAIL scan_shift: no routed database $$$$database"; exit 1; }; \
 	  PLACED_ODB=$$$$(realpath $$$$database) PLACED_NETLIST=$$(abspath $(CHECKS_BUILD)/scan/$(1))/$$$$level.v \
 	    $(LAYOUT_PNR) -exit -no_splash tools/placed_netlist.tcl > $(CHECKS_BUILD)/scan/$(1)/$$$$level.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/scan/$(1)/$$$$level.log; exit 1; }; \

@@ -96,6 +96,7 @@ $(call layout_results,$(1))/3_6_place_repair_timing.odb: $(call layout_results,$
     flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/slack.tcl $(if $(LAYOUT_HOOKS_$(1)),tools/layout_ports.tcl) \
     $(if $(filter helm_cfg,$(1)),tools/layout_buses.tcl)
 	$(call layout_flow,$(1)) do-place do-3_6_place_repair_timing
+	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).placed_scan_chains
 	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).scan_chains
 
 $(LAYOUT_BUILD)/$(1)/$(1)_place.def: $(call layout_results,$(1))/3_6_place_repair_timing.odb
@@ -109,10 +110,12 @@ $(LAYOUT_BUILD)/$(1)/$(1)_place.png: $(LAYOUT_BUILD)/$(1)/$(1)_place.def
 
 # Clock tree from the repaired placement, which the stock flow would skip
 $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_repair_timing.odb \
-    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/input_hold.tcl $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
+    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/input_hold.tcl flow/common/scan_reorder.tcl \
+    $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/clock_groups.tcl) \
     $(if $(filter helm_cfg,$(1)),tools/layout_cts.tcl) tools/layout_hold.tcl
 	cp $$< $(call layout_results,$(1))/3_place.odb
 	$(call layout_flow,$(1)) do-cts
+	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).scan_chains
 
 $(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl) tools/layout_hold.tcl
 	$(call layout_flow,$(1)) do-5_1_grt
@@ -171,7 +174,7 @@ layout-$(1)-check: $(call layout_results,$(1))/3_6_place_repair_timing.odb
 	LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS) $(LAYOUT_LIBS_$(1))" \
 	  LAYOUT_SDC=$(call layout_sdc,$(1)) \
 	  LAYOUT_REPORTS=$(call layout_reports,$(1)) \
-	  LAYOUT_CHAINS=$(LAYOUT_BUILD)/$(1)/$(1).scan_chains \
+	  LAYOUT_CHAINS=$(LAYOUT_BUILD)/$(1)/$(1).placed_scan_chains \
 	  LAYOUT_LEVEL=$(1) LAYOUT_DB=$$< \
 	  $(LAYOUT_PNR) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_BUILD)/$(1)/check.log; \
 	  exit $$$${PIPESTATUS[0]}
