@@ -101,21 +101,29 @@ for { set x [expr { [$core xMin] + $margin }] } { $x < [$core xMax] - $margin } 
 }
 
 # Registers within reach of each free point
-set reach {}
-foreach point $points {
-  lassign $point x y
-  set near {}
-  set index 0
-  foreach register $registers {
-    set dx [expr { [lindex $register 0] - $x }]
-    set dy [expr { [lindex $register 1] - $y }]
-    if { $dx * $dx + $dy * $dy <= $radius * $radius } {
-      lappend near $index
+proc spare_reach { points registers radius } {
+  set reach {}
+  foreach point $points {
+    lassign $point x y
+    set near {}
+    set index 0
+    foreach register $registers {
+      set dx [expr { [lindex $register 0] - $x }]
+      set dy [expr { [lindex $register 1] - $y }]
+      if { $dx * $dx + $dy * $dy <= $radius * $radius } {
+        lappend near $index
+      }
+      incr index
     }
-    incr index
+    lappend reach $near
   }
-  lappend reach $near
+  return $reach
 }
+set reach [spare_reach $points $registers $radius]
+# A register in a channel between blocks can fall between the free points'
+# grid lines. Those left over are covered at this wider radius, which stays
+# under the 30 um that each register must have to its cluster.
+set wide_radius [expr { round(26.0 * $dbu) }]
 
 # Greedy cover: each cluster goes where it reaches the most registers still uncovered
 set covered_by [lrepeat [llength $registers] -1]
@@ -138,8 +146,14 @@ while { $left > 0 } {
     }
     incr index
   }
+  if { $best < 0 && $radius < $wide_radius } {
+    utl::warn FLW 544 "$left registers lie beyond $::env(SPARE_RADIUS) um of every free point; they are covered within [expr { $wide_radius / $dbu }] um."
+    set radius $wide_radius
+    set reach [spare_reach $points $registers $radius]
+    continue
+  }
   if { $best < 0 } {
-    utl::error FLW 541 "$left registers lie beyond $::env(SPARE_RADIUS) um of every free point."
+    utl::error FLW 541 "$left registers lie beyond [expr { $radius / $dbu }] um of every free point."
   }
   set covered {}
   foreach register [lindex $reach $best] {
@@ -284,7 +298,7 @@ foreach centre $centres {
   utl::info FLW 542 "$prefix at ([format %.1f [expr { double($x) / $dbu }]], [format %.1f [expr { double($y) / $dbu }]]) um: [llength $covered] registers, flops on [lsort -unique $clocks]."
   incr cluster
 }
-utl::info FLW 543 "$cluster spare clusters, [llength $::spare_cells] cells, for [llength $registers] registers within $::env(SPARE_RADIUS) um."
+utl::info FLW 543 "$cluster spare clusters, [llength $::spare_cells] cells, for [llength $registers] registers, the last clusters at a radius of [expr { $radius / $dbu }] um."
 
 # Spare flops into the chains, each after the nearest flop of a chain on its clock
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
