@@ -67,12 +67,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 25
 export HOLD_SLACK_MARGIN      = 5
+# Setup is repaired to 85 ps, about release 1.1's margin at A0, which leaves
+# B0 its own without a round. With hold padded only where it misses, the
+# repair's own aim left the top at +45.6 ps on a path through vliw_cmd_valid,
+# and the routed hold cells then took one ldst_in hop to +57.3 ps, so setup is
+# repaired on the routed wires too.
+export SETUP_SLACK_MARGIN     = 85
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
 export ROUTED_HOLD_MARGIN    = 5
+export ROUTED_SETUP_MARGIN   = 85
 
 # Finish. The slices' GDS is merged in; the fakeram views have no layout, so
 # their cells stay empty.
