@@ -321,3 +321,21 @@ checks: $(foreach level,$(LEVELS),checks-scan-$(level) checks-slvt-$(level) chec
   checks-reset-rtl checks-reset-netlist checks-reset-pipeline checks-counter checks-clock-gates checks-utilization \
   checks-ndr-spacing \
   checks-flat-timing
+
+# Exit loop (array_exit to u_loop.local_valid) on the routed top at each
+# stepping, on the extracted wires of its final timing
+CHECKS_EXIT_STEPPINGS := A0=1058.2=$(LAYOUT_SLICE_VIEWS) B0=$(ECO_B0_PERIOD)=$(BUILD)/eco/helm_slice_b0/views
+
+.PHONY: checks-exit-path
+checks-exit-path:
+	mkdir -p $(CHECKS_BUILD)/exit_path
+	for entry in $(CHECKS_EXIT_STEPPINGS); do \
+	  stepping=$${entry%%=*}; rest=$${entry#*=}; period=$${rest%%=*}; views=$${rest#*=}; \
+	  test -f $$views/helm_slice_slow.lib || { echo "FAIL exit_path: no $$views/helm_slice_slow.lib"; exit 1; }; \
+	  CHECK_STEPPING=$$stepping CORE_PERIOD_PS=$$period CHECK_DB=$(call layout_results,helm_cfg)/6_final.odb \
+	  CHECK_SPEF=$(LAYOUT_BUILD)/helm_cfg/final_timing.spef CHECK_SDC=constraints/helm_cfg/func.sdc \
+	  CHECK_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS) $$views/helm_slice_slow.lib" \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/exit_path.tcl \
+	    > $(CHECKS_BUILD)/exit_path/$$stepping.txt 2>&1 || { tail -5 $(CHECKS_BUILD)/exit_path/$$stepping.txt; exit 1; }; \
+	  grep -h '^exit_path' $(CHECKS_BUILD)/exit_path/$$stepping.txt; \
+	done
