@@ -337,7 +337,8 @@ simulation (``+test=exits,abort``).
        but the exit is lost and nothing records it. ``ERROR`` shows only the
        abort.
      - minor
-     - ``ERROR[3]`` is added by a metal-only ECO in release 1.1. It is set at
+     - ``ERROR[3]`` is added by a metal-only ECO in release 1.1, and in the
+       RTL from release 1.2. It is set at
        the edge itself, one edge before ``ERROR[1]``, is cleared by a write
        of 1 unless a new event comes at the clear's edge, and is 0 after a
        core reset.
@@ -351,7 +352,12 @@ simulation (``+test=exits,abort``).
        release 1.0. None of its draw falls on the new logic, so each of its
        operators, its reset and its read bit were also mutated one at a
        time, and all 17 mutants failed ``+test=exit_lost`` (runs not kept in
-       the repository).
+       the repository). From release 1.2 the bit is in the RTL, and 14 of
+       these mutants are the top's own sign-off faults (tests/faults), each
+       caught by the locked bench in every sign-off run. A fifteenth, the
+       raw ``array_status`` in place of ``take_abort``, is equivalent, since
+       ``accept_exit`` is never high without ``accept`` (an induction proof
+       on the loop controller).
    * - R26
      - A core reset of one to three cycles that begins just after an
        ``apb_clk`` edge, then an APB access to a core register begun right

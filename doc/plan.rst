@@ -304,7 +304,10 @@ clock domain, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. The slice has 4 chains; the top has 2 core chains
 and 1 APB chain. Each chain has its own top port, 19 in all. In shift both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high. Flops are
-swapped for scan flops and stitched by location in the layout flow.
+swapped for scan flops and stitched by location in the layout flow. From
+release 1.2 each chain is ordered again once the clock tree is built, with the
+same flops and ends, so that each flop's scan input is fed with the skew in
+its favour (see Hold repair from release 1.2).
 
 Spare cells
 -----------
@@ -368,7 +371,10 @@ top      23        345    1.60%       41 on clk,   median 7.3, worst 14.0  P14
 =======  ========  =====  ==========  ===========  ======================  ==============
 
 Distances are in um, from each register to the nearest cluster's centre in the
-routed base, and ``make checks-spares`` holds every register to 30 um. The
+routed base, and ``make checks-spares`` holds every register to 30 um. A
+register that lies between the cover's grid points, in a channel between
+blocks, is covered at 26 um instead, which one top register of release 1.2
+needed. The
 slice's spares add 210 cells at 1.9 um2 a cluster, and its outline and
 die-area goal stay as they were. The top keeps its floorplan, channels, bus
 hops and grid. Release 1.1's change of function took seven of the top's
@@ -498,6 +504,12 @@ its only reason is that change of the specification. The frozen RTL stays as
 it is, so that make rebuilds release 1.1's base from it. The change is a
 patch in eco/helm_cfg_eco, made in metal only from spare cells that the base
 of both levels now carries (review row R25).
+
+Release 1.2 lays both levels out again in all layers, so ``ERROR[3]`` moves
+from the patch into rtl/ itself, as an RTL change after freeze whose reason is
+review row R25's change of the specification. The bench and model of release
+1.1 are locked with it. From release 1.2 on the RTL is frozen with that bit,
+and release 1.1's patch and metal-only ECO stay at release 1.1's commit.
 
 B0 needed less than the budgets above allowed for. At 1,017.25 ps the slice
 of run P8 missed setup by only 2.7 ps, all on paths from its input ports,
