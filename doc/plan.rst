@@ -248,7 +248,12 @@ margin is lowered: 8 ps of hold and 30 ps of setup uncertainty, 5% derates,
 fast-corner hold and slow-corner setup in both modes, the port budgets, the
 port-register skew window, and the flow's own hold margins (5 ps after the
 tree and at global routing, 10 ps in the slice and 5 ps at the top on the
-routed wires) stay as they are.
+routed wires) stay as they are. One margin is raised: the top's on the
+routed wires, from 5 to 10 ps, the slice's own. The top times its ends at the
+slices' pins through the slice's view, and once it padded them to 5 ps and
+no further, flat timing read two ``ldst_in`` ends inside the slices at
+-1.6 ps and -0.9 ps, 6.6 ps worse than the view. Release 1.1's padding had
+hidden that gap.
 
 ``cfg_word`` and ``ldst_out`` at the top. The repair that the flow runs after
 global routing was repeated on release 1.1's database, with the hold slack of

@@ -21,6 +21,8 @@ extracts them. Instances are counted apart by what a round did to them. The
 limit is 3% of a level's instances. Release 1.1's base holds 13,286 in the
 slice (13,278 cells and 8 SRAMs, the spares included), so the limit is 398,
 and 21,570 at the top (21,563 cells and 7 macros), so the limit is 647.
+Release 1.2 holds 12,013 in the slice (limit 360) and 14,737 at the top
+(limit 442).
 
 =======  =====  =======  ================  ==========  =====  =====  ================  ===========  ==========
 release  level  round    setup WNS         setup TNS   added  moved  resized/swapped   total        SLVT share
@@ -31,12 +33,19 @@ release  level  round    setup WNS         setup TNS   added  moved  resized/swa
 1.1      slice  A0 DB    -3.4 ps           -33.7 ps    -      -      -                 -            0%
 1.1      slice  round 1  +4.5 ps           0           0      0      104 (RVT to LVT)  104 (0.78%)  0%
 1.1      top    A0 DB    met, no round     0           0      0      0                 0            0%
+1.2      slice  A0 DB    -2.2 ps           -11.8 ps    -      -      -                 -            0%
+1.2      slice  round 1  +6.5 ps           0           0      0      47 (RVT to LVT)   47 (0.39%)   0%
+1.2      top    A0 DB    met, no round     0           0      0      0                 0            0%
 =======  =====  =======  ================  ==========  =====  =====  ================  ===========  ==========
 
 Release 1.1 rebuilt the slice with its spare cells, so its round ran again on
 the new base with the same script and bar. It ended at +4.5 ps, with two
 ends (``fill_data_q[130]`` and ``fill_data_q[117]``) left under its 8 ps
-target, where no swap gained setup without taking hold under its margin. The top needs no round at either release:
+target, where no swap gained setup without taking hold under its margin.
+Release 1.2's round ran on its new base with the same script and bar. Most of
+its 47 swaps are the input delay cells of the fill and issue buses, which the
+round takes to LVT where their bit has hold to spare, and it left one end
+(``fill_data_q[70]``) under its 8 ps target. The top needs no round at any release:
 timed at the B0 period against the slice's B0 views, its A0 database meets
 setup with margin (runs P13 and P15), so its B0 layout is A0's, streamed with
 the B0 slice's GDS. Flat timing at B0 reads the B0 slice in all four

@@ -78,7 +78,11 @@ export SETUP_SLACK_MARGIN     = 85
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
-export ROUTED_HOLD_MARGIN    = 5
+# Hold is padded to 10 ps on the routed wires, as in the slice. The ends at the
+# slices' pins are timed here through the slice's view, and flat timing read
+# the ldst_in ends inside two slices 6.6 ps worse than that view once the top
+# padded them to 5 ps and no further (-1.6 ps at u_slice3/ldst_stage[46]).
+export ROUTED_HOLD_MARGIN    = 10
 export ROUTED_SETUP_MARGIN   = 85
 
 # Finish. The slices' GDS is merged in; the fakeram views have no layout, so
