@@ -147,7 +147,7 @@ while { $left > 0 } {
     incr index
   }
   if { $best < 0 && $radius < $wide_radius } {
-    utl::warn FLW 545 "$left registers lie beyond $::env(SPARE_RADIUS) um of every free point; they are covered within [expr { $wide_radius / $dbu }] um."
+    utl::warn FLW 547 "$left registers lie beyond $::env(SPARE_RADIUS) um of every free point; they are covered within [expr { $wide_radius / $dbu }] um."
     set radius $wide_radius
     set reach [spare_reach $points $registers $radius]
     continue
