@@ -301,6 +301,10 @@ delay cells a pin. The exit and status inputs (``array_exit``,
 ``array_status``) and the APB and AXI inputs take what their budgets ask, a
 cell on a few bits.
 
+Release 1.2 (run P16) came out with 766 hold cells in each slice, 8 of them on
+scan links, and 1,376 at the top, 6 of them on ``cfg_word`` and ``ldst_out``
+(the P16 record names those ends).
+
 Scan
 ----
 
@@ -367,13 +371,16 @@ sign-off freezes. The cost is one leaf and one chain position per spare flop,
 and a little clock power. A spare flop captures every cycle, so a change
 that needs an enabled register keeps its own value through its D logic.
 
-=======  ========  =====  ==========  ===========  ======================  ==============
-level    clusters  cells  of cells    spare flops  register to cluster     run
-=======  ========  =====  ==========  ===========  ======================  ==============
-slice    14        210    1.58%       28 on clk    median 7.9, worst 22.3  P14
-top      23        345    1.60%       41 on clk,   median 7.3, worst 14.0  P14
+=======  ========  =====  ==========  ============  ======================  ==============
+level    clusters  cells  of cells    spare flops   register to cluster     run
+=======  ========  =====  ==========  ============  ======================  ==============
+slice    14        210    1.58%       28 on clk     median 7.9, worst 22.3  P14
+top      23        345    1.60%       41 on clk,    median 7.3, worst 14.0  P14
                                       5 on apb_clk
-=======  ========  =====  ==========  ===========  ======================  ==============
+slice    14        210    1.75%       28 on clk     median 7.9, worst 22.3  P16
+top      23        345    2.31%       41 on clk,    median 7.3, worst 14.3  P16
+                                      5 on apb_clk
+=======  ========  =====  ==========  ============  ======================  ==============
 
 Distances are in um, from each register to the nearest cluster's centre in the
 routed base, and ``make checks-spares`` holds every register to 30 um. A
@@ -383,7 +390,9 @@ needed. The
 slice's spares add 210 cells at 1.9 um2 a cluster, and its outline and
 die-area goal stay as they were. The top keeps its floorplan, channels, bus
 hops and grid. Release 1.1's change of function took seven of the top's
-spares (see ECO rounds in eco/).
+spares (see ECO rounds in eco/). Release 1.2 keeps the same clusters, and the
+top's share rose to 2.31% only because its cell count fell by 6,615 hold
+buffers.
 
 Floorplan
 ---------

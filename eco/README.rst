@@ -102,7 +102,7 @@ release  commit   where its function change lives
 1.1      5dbaa9b  eco/helm_cfg_eco (rtl.patch, bench.patch, exit_lost.tcl),
                   ``make eco-function eco-helm_cfg-synth eco-helm_cfg``,
                   signoff/helm_cfg_eco.toml and helm_cfg_eco_b0.toml
-1.2      (README) rtl/ itself; the bench and model of release 1.1 are locked in
+1.2      a07e980  rtl/ itself; the bench and model of release 1.1 are locked in
                   tb/ and model/
 =======  =======  ================================================================
 
