@@ -50,8 +50,8 @@ P16 A      helm_slice  final, trial     +5.6        0          +7.3       0     
 P16 E      helm_slice  final, trial     +8.0        0          +10.0      0           -      -          p16-release-1.2.rst
 P16 T4     helm_cfg    final, trial     +45.6       0          +5.1       0           -      -          p16-release-1.2.rst
 P16 T6     helm_cfg    flat FAIL        +87.1       0          -1.6       0           -      -          p16-release-1.2.rst
-P16        helm_slice  sign-off PASS    +8.2        0          +10.1      0           0      14,355     p16-release-1.2.rst
-P16 B0     helm_slice  sign-off PASS    +6.8        0          +9.4       0           0      14,355     p16-release-1.2.rst
-P16        helm_cfg    sign-off PASS    +86.1       0          +10.2      0           0      125,406    p16-release-1.2.rst
-P16 B0     helm_cfg    sign-off PASS    +65.7       0          +10.2      0           0      125,406    p16-release-1.2.rst
+P16        helm_slice  release PASS     +8.2        0          +10.1      0           0      14,355     p16-release-1.2.rst
+P16 B0     helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p16-release-1.2.rst
+P16        helm_cfg    release PASS     +86.1       0          +10.2      0           0      125,406    p16-release-1.2.rst
+P16 B0     helm_cfg    release PASS     +65.7       0          +10.2      0           0      125,406    p16-release-1.2.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

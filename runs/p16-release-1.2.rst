@@ -154,6 +154,19 @@ The slice's B0 round ran on the new base with the same script and bar: 47
 swaps, RVT to LVT (0.39% of 12,013 instances), setup -2.2 to +6.5 ps in its
 own timing, proved equal to A0. The top needed no round.
 
+The figures were then committed (commit 63d630f), and from that checkout the
+release bars ran on all four configurations, two at a time:
+
+::
+
+    SIGNOFF PASS helm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS helm_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS helm_cfg: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS helm_cfg_b0: 32 passed; not applicable: antenna, rebuilt
+
+``make handoff HANDOFF_RUN=P16`` then gathered 24 files for A0 and 27 for B0
+from the same checkout, with no uncommitted change (commit 63d630f).
+
 Census
 ------
 
