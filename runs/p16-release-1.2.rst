@@ -286,6 +286,28 @@ slice, coverage 99.4% and 98.9% at the top and 100% in the slice, and the top's
 
 
 
+DRC windows
+-----------
+
+Every configuration's DRC draws ran on the release's layouts: the sign-off
+run's own, the release bars' (the same windows again) and further seeds.
+All draws were clean beyond the stock rule classes. ``scripts/drc_windows.py``
+counts the distinct windows:
+
+=====================  =====================  =================  ==========
+configuration          draws                  distinct windows   release
+                                                                 1.1
+=====================  =====================  =================  ==========
+helm_slice             sign-off, seeds 1-4    138 of 324         140
+helm_slice_b0          sign-off, seeds 1-4    138 of 324         140
+helm_cfg               sign-off, seeds 1-2    548 of 1,534       741
+helm_cfg_b0            sign-off, seeds 1-2    548 of 1,534       741
+=====================  =====================  =================  ==========
+
+A slice draw took 5 to 6 minutes and a top draw 28 to 30, two at a time. The
+tops got three draws of the five that this release asks for: seeds 3 and 4
+did not fit in the session. The windows not drawn were not checked.
+
 Static drop of the slice
 ------------------------
 
