@@ -56,6 +56,13 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   set_dont_use $::env(DONT_USE_CELLS)
   routed_wires $spef
   global_route -start_incremental
+  # Where the level sets a guard, hold cells whose ends meet the margin and
+  # the guard without them are taken back first (hold_recover.tcl)
+  set recover [info exists ::env(ROUTED_HOLD_RECOVER_GUARD)]
+  if { $recover } {
+    source [file join [file dirname [info script]] hold_recover.tcl]
+    hold_recover $::env(ROUTED_HOLD_MARGIN) $::env(ROUTED_HOLD_RECOVER_GUARD)
+  }
   # Slew, capacitance and fanout on the extracted wires first: the slice's
   # first sign-off found two long nets past the 320 ps slew limit.
   repair_design
@@ -68,6 +75,13 @@ if { [info exists ::env(ROUTED_HOLD_MARGIN)] } {
   # margin are padded again.
   if { [info exists ::env(ROUTED_SETUP_MARGIN)] } {
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap
+    routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
+  }
+  # The repair pads an end in steps (a resize, then a buffer) and keeps the
+  # earlier steps when a later one overshoots: the same test again takes those
+  # back, and any end left under the margin is padded once more.
+  if { $recover } {
+    hold_recover $::env(ROUTED_HOLD_MARGIN) $::env(ROUTED_HOLD_RECOVER_GUARD)
     routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
   }
   input_hold_release

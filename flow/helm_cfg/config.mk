@@ -84,6 +84,11 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_post.tcl
 # padded them to 5 ps and no further (-1.6 ps at u_slice3/ldst_stage[46]).
 export ROUTED_HOLD_MARGIN    = 10
 export ROUTED_SETUP_MARGIN   = 85
+# Hold cells that the earlier repairs put on ends that meet the routed margin
+# by 3 ps more without them are taken back on the routed wires, ahead of the
+# routed repair. In run P16 69 of the top's 1,376 hold cells had that much to
+# spare, six of them on cfg_word and ldst_out ends.
+export ROUTED_HOLD_RECOVER_GUARD = 3
 
 # Finish. The slices' GDS is merged in; the fakeram views have no layout, so
 # their cells stay empty.
