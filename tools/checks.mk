@@ -339,3 +339,20 @@ checks-exit-path:
 	    > $(CHECKS_BUILD)/exit_path/$$stepping.txt 2>&1 || { tail -5 $(CHECKS_BUILD)/exit_path/$$stepping.txt; exit 1; }; \
 	  grep -h '^exit_path' $(CHECKS_BUILD)/exit_path/$$stepping.txt; \
 	done
+
+# Hold cells on the paths into cfg_word and ldst_out on the routed top, each
+# timed with and without it at the fast corner; one that the top's routed
+# hold margin does not need fails
+CHECKS_HOLD_MARGIN := $(shell sed -n 's/^export ROUTED_HOLD_MARGIN *= *//p' flow/helm_cfg/config.mk)
+
+.PHONY: checks-hold-need
+checks-hold-need:
+	mkdir -p $(CHECKS_BUILD)/hold_need
+	test -n "$(CHECKS_HOLD_MARGIN)" || { echo "FAIL hold_need: no ROUTED_HOLD_MARGIN in flow/helm_cfg/config.mk"; exit 1; }
+	CHECK_DB=$(call layout_results,helm_cfg)/6_final.odb CHECK_SPEF=$(LAYOUT_BUILD)/helm_cfg/final_timing.spef \
+	  CHECK_SDC=constraints/helm_cfg/func.sdc CHECK_MARGIN=$(CHECKS_HOLD_MARGIN) CHECK_PORTS="cfg_word* ldst_out*" \
+	  CHECK_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS) $(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib" \
+	  CHECK_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(CHECKS_SRAM_LIBS) $(LAYOUT_SLICE_VIEWS)/helm_slice_fast.lib" \
+	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/hold_need.tcl \
+	  > $(CHECKS_BUILD)/hold_need/helm_cfg.txt 2>&1 || { tail -5 $(CHECKS_BUILD)/hold_need/helm_cfg.txt; exit 1; }
+	grep -h '^hold_need' $(CHECKS_BUILD)/hold_need/helm_cfg.txt

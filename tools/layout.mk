@@ -122,7 +122,7 @@ $(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $
 
 LAYOUT_EXTRACT := flow/common/routed_wires.tcl flow/common/extract.tcl
 
-$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl flow/common/input_hold.tcl $(LAYOUT_EXTRACT) \
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl flow/common/input_hold.tcl flow/common/hold_recover.tcl $(LAYOUT_EXTRACT) \
     tools/layout_hold.tcl
 	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
