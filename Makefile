@@ -59,7 +59,7 @@ layouts:
 
 signoff: layouts
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || exit 1; done
-	$(MAKE) -k checks checks-flat-timing-b0 checks-spares checks-exit-path
+	$(MAKE) -k checks checks-flat-timing-b0 checks-spares checks-exit-path checks-hold-need
 
 # The release bars on every configuration, after make signoff
 release:
