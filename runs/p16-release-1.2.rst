@@ -300,13 +300,14 @@ configuration          draws                  distinct windows   release
 =====================  =====================  =================  ==========
 helm_slice             sign-off, seeds 1-4    138 of 324         140
 helm_slice_b0          sign-off, seeds 1-4    138 of 324         140
-helm_cfg               sign-off, seeds 1-3    637 of 1,534       741
-helm_cfg_b0            sign-off, seeds 1-3    637 of 1,534       741
+helm_cfg               sign-off, seeds 1-4    710 of 1,534       741
+helm_cfg_b0            sign-off, seeds 1-4    710 of 1,534       741
 =====================  =====================  =================  ==========
 
 A slice draw took 5 to 6 minutes and a top draw 28 to 30, two at a time. The
-tops got four draws of the five that this release asks for: seed 4 did not
-fit in the session. The windows not drawn were not checked.
+tops' seed-4 draws ran in the next session on the same layouts (29 minutes
+each, both clean), so every configuration has five draws. The windows not
+drawn were not checked.
 
 Static drop of the slice
 ------------------------
