@@ -8,7 +8,7 @@ sits between the functional-unit array to its south and the data-memory block
 to its north, with the VLIW front end, the AXI interconnect and the APB bridge
 to its east. This note is for the team that places it, and for whoever places
 the slice again. Each figure names the run it comes from. Release 1.2 (run
-P16) signs off both levels at both steppings, and the sections Release 1.1
+P17) signs off both levels at both steppings, and the sections Release 1.1
 and Release 1.2 at the end say what changed since release 1.0 (run P13). Runs P1 to P10 were
 laid out with channels of 10.368 um, and run P11 was the first with the
 9.936 um channels described below.
@@ -427,7 +427,8 @@ Release 1.2
 Release 1.2 has release 1.1's function, with ``ERROR[3]`` now in the RTL, and
 lays both levels out again in all layers. Nothing changes at the pins, and the
 slice keeps its outline, pins and pin order. The hold buffers that release 1.1
-carried on paths that met hold without them are gone (run P16).
+carried on paths that met hold without them are gone (run P17; its first
+candidate, run P16, is superseded and differs only in the top's layout).
 
 ==========================  =============================================================
 what                        change since release 1.1
@@ -438,7 +439,7 @@ slice layout                laid out again: 766 hold cells where it had 2,082, 1
                             where it had 13,278, scan chains in a new order inside each
                             chain (the chain ports and lengths are the same)
 slice abstract and views    written again from the new layout
-top layout                  laid out again: 1,376 hold cells where it had 7,694, the
+top layout                  laid out again: 1,187 hold cells where it had 7,694, the
                             clock tree, bus hops, grid and channels keep their plan
 top function                none: ``ERROR[3]`` as in release 1.1, now built in all layers
 ==========================  =============================================================
@@ -451,32 +452,32 @@ mixed.
 ===========================  =================  ================  ============
 figure, release 1.2          A0                 B0                run
 ===========================  =================  ================  ============
-slice, static drop           0.36% (VDD)        0.37% (VDD)       P16
-slice, workload power        49.5 mW            50.5 mW           P16
-top, static drop             1.29% VDD,         1.31% VDD,        P16
+slice, static drop           0.36% (VDD)        0.37% (VDD)       P17
+slice, workload power        49.5 mW            50.5 mW           P17
+top, static drop             1.29% VDD,         1.31% VDD,        P17
                              1.09% VSS          1.12% VSS
-top, workload power          219.5 mW           224.0 mW          P16
-top, its own cells' power    7.2 mW             7.5 mW            P16
+top, workload power          219.5 mW           224.0 mW          P17
+top, its own cells' power    7.2 mW             7.5 mW            P17
 ===========================  =================  ================  ============
 
 The top's power is the whole block's, slices included, as before, and must
 not be added to the slices'. The block's cells draw 1.4 mW less at A0 than in
-release 1.1 (each slice's 0.16 mW and the top's own 0.81 mW), with 1,273
-fewer cells in each slice and 6,615 fewer at the top, most of them hold
+release 1.1 (each slice's 0.16 mW and the top's own 0.80 mW), with 1,273
+fewer cells in each slice and 6,686 fewer at the top, most of them hold
 buffers. The SRAMs' share is unchanged.
 
 =======  ========  ===================  ========  =========  ===========
 level    stepping  verdict              setup SS  hold FF    run
 =======  ========  ===================  ========  =========  ===========
-slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P16
-slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P16
-top      A0        SIGNOFF PASS         +86.1 ps  +10.2 ps   P16
-top      B0        SIGNOFF PASS         +65.7 ps  +10.2 ps   P16
-flat     A0        passed               +85.7 ps  +4.4 ps    P16
-flat     B0        passed               +65.3 ps  +4.4 ps    P16
+slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P17
+slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P17
+top      A0        SIGNOFF PASS         +96.7 ps  +10.2 ps   P17
+top      B0        SIGNOFF PASS         +76.3 ps  +10.2 ps   P17
+flat     A0        passed               +95.9 ps  +4.5 ps    P17
+flat     B0        passed               +75.5 ps  +4.5 ps    P17
 =======  ========  ===================  ========  =========  ===========
 
-Flat timing reads hold at +4.4 ps, under release 1.1's +9.6 ps: the ends at
+Flat timing reads hold at +4.5 ps, under release 1.1's +9.6 ps: the ends at
 the slices' ``ldst_in`` pins read about 6 ps worse there than through the
 slice's view, by which the top pads them to 10 ps. A parent that times the
 block flat sees that figure; one that uses the views sees +10.2 ps.

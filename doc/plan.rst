@@ -301,9 +301,30 @@ delay cells a pin. The exit and status inputs (``array_exit``,
 ``array_status``) and the APB and AXI inputs take what their budgets ask, a
 cell on a few bits.
 
-Release 1.2 (run P16) came out with 766 hold cells in each slice, 8 of them on
-scan links, and 1,376 at the top, 6 of them on ``cfg_word`` and ``ldst_out``
-(the P16 record names those ends).
+Hold cells taken back on the routed wires, at the top (from run P17). The
+repairs after the tree and at global routing pad what reads under their
+margin on estimated wires, and the routed wires then give some of those ends
+far more hold: in run P16, six cells on four ``cfg_word`` and ``ldst_out``
+ends that global routing had padded read +9.3 to +21.9 ps without their cells
+once routed. The routed repair pads an end in steps, a resize and then a
+buffer, and keeps the resize when the buffer alone would have done. So on
+the routed wires, before the routed repair and again after it, the top tries
+each hold cell once (flow/common/hold_recover.tcl): a repair buffer is taken
+out where the worst hold through it, less its own delay at the fast corner,
+still meets the routed margin of 10 ps plus a guard of 3 ps; a port buffer or
+repair buffer that the repair resized to a delay cell goes back to
+``BUFx2`` where the same holds, timed on the same wires, and setup through it
+stays at or above zero. The guard covers the joined net, which has no routed
+wire until it is routed again; the routed repair runs after each pass, and
+the level's final timing and sign-off judge the result. No margin changes.
+``make checks-hold-need`` times each hold cell on the ``cfg_word`` and
+``ldst_out`` paths with and without it on the routed top, and fails on one
+that the 10 ps margin does not need. The slice keeps its layout: its target
+was met, and its hold cells sit mostly on inputs with a real need.
+
+Release 1.2 (run P17) came out with 766 hold cells in each slice, 8 of them
+on scan links (the slice's layout is run P16's, byte for byte), and 1,187 at
+the top, 2 of them on ``cfg_word``, each needed (the P17 record names them).
 
 Scan
 ----
@@ -379,6 +400,8 @@ top      23        345    1.60%       41 on clk,    median 7.3, worst 14.0  P14
                                       5 on apb_clk
 slice    14        210    1.75%       28 on clk     median 7.9, worst 22.3  P16
 top      23        345    2.31%       41 on clk,    median 7.3, worst 14.3  P16
+                                      5 on apb_clk
+top      23        345    2.32%       41 on clk,    median 7.3, worst 14.3  P17
                                       5 on apb_clk
 =======  ========  =====  ==========  ============  ======================  ==============
 

@@ -21,8 +21,10 @@ extracts them. Instances are counted apart by what a round did to them. The
 limit is 3% of a level's instances. Release 1.1's base holds 13,286 in the
 slice (13,278 cells and 8 SRAMs, the spares included), so the limit is 398,
 and 21,570 at the top (21,563 cells and 7 macros), so the limit is 647.
-Release 1.2 holds 12,013 in the slice (limit 360) and 14,737 at the top
-(limit 442).
+Release 1.2 holds 12,013 in the slice (limit 360) and 14,884 at the top
+(14,877 cells and 7 macros, limit 446). Release 1.2's first candidate (run
+P16) gave 14,737 and 442 here, an earlier trial's count: its top held
+14,955.
 
 =======  =====  =======  ================  ==========  =====  =====  ================  ===========  ==========
 release  level  round    setup WNS         setup TNS   added  moved  resized/swapped   total        SLVT share
@@ -102,7 +104,7 @@ release  commit   where its function change lives
 1.1      5dbaa9b  eco/helm_cfg_eco (rtl.patch, bench.patch, exit_lost.tcl),
                   ``make eco-function eco-helm_cfg-synth eco-helm_cfg``,
                   signoff/helm_cfg_eco.toml and helm_cfg_eco_b0.toml
-1.2      a07e980  rtl/ itself; the bench and model of release 1.1 are locked in
+1.2      c0782cd  rtl/ itself; the bench and model of release 1.1 are locked in
                   tb/ and model/
 =======  =======  ================================================================
 

@@ -54,4 +54,9 @@ P16        helm_slice  release PASS     +8.2        0          +10.1      0     
 P16 B0     helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p16-release-1.2.rst
 P16        helm_cfg    release PASS     +86.1       0          +10.2      0           0      125,406    p16-release-1.2.rst
 P16 B0     helm_cfg    release PASS     +65.7       0          +10.2      0           0      125,406    p16-release-1.2.rst
+P17 R1     helm_cfg    final, trial     +85.7       0          +10.1      0           -      125,404    p17-release-1.2.rst
+P17        helm_slice  release PASS     +8.2        0          +10.1      0           0      14,355     p17-release-1.2.rst
+P17 B0     helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p17-release-1.2.rst
+P17        helm_cfg    release PASS     +96.7       0          +10.2      0           0      125,403    p17-release-1.2.rst
+P17 B0     helm_cfg    release PASS     +76.3       0          +10.2      0           0      125,403    p17-release-1.2.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

@@ -1,6 +1,11 @@
 P16: release 1.2, hold buffers recovered at their causes
 ========================================================
 
+This run built release 1.2's first candidate, commit a07e980. Run P17
+superseded it with commit c0782cd, which takes back the six hold cells that
+this record finds on ``cfg_word`` and ``ldst_out`` ends that did not need them,
+with the slice unchanged.
+
 Release 1.1's routed top held 7,694 hold buffers, 36% of its cells, and each
 slice 2,082. This run lays both levels out again in all layers, with
 ``ERROR[3]`` now in the RTL, and takes those buffers back class by class at
@@ -305,7 +310,7 @@ helm_cfg_b0            sign-off, seeds 1-4    710 of 1,534       741
 =====================  =====================  =================  ==========
 
 A slice draw took 5 to 6 minutes and a top draw 28 to 30, two at a time. The
-tops' seed-4 draws ran in the next session on the same layouts (29 minutes
+tops' seed-4 draws ran later on the same layouts (29 minutes
 each, both clean), so every configuration has five draws. The windows not
 drawn were not checked.
 
