@@ -46,9 +46,11 @@ routed repair also pads an end in steps. Its log on this run:
     [INFO RSZ-0132] Resized 88 instances.
     [INFO RSZ-0032] Inserted 114 hold buffers.
 
-It first resized port buffers to delay cells and, where that fell short,
-added a buffer behind them, keeping the resize even where the buffer alone
-met the margin.
+It resizes port buffers and repair buffers to delay cells and adds buffers,
+and never takes one of its changes back. After it, 114 of the cells that it
+or an earlier repair had resized went back to ``BUFx2`` with their ends still
+3 ps over the margin (the second pass below), so later changes on the same
+paths had made those resizes unneeded.
 
 The step
 --------
@@ -72,8 +74,8 @@ Its log in P17:
     [INFO FLW-0632] Hold cells taken back on the routed wires: 38 removed, 114 resized to BUFx2_ASAP7_75t_R, 1185 kept (margin 10 ps, guard 3 ps).
     [INFO RSZ-0033] No hold violations found.
 
-The second pass took back 114 of the resizes above. The routed repair that
-follows it found no end under the margin.
+The second pass put 114 resized cells back to ``BUFx2``. The routed repair
+that follows it found no end under the margin.
 
 Before the flow, the step ran once on P16's routed top as it stood (6_final
 and its extraction): 59 removed and 124 resized back, with the worst hold
@@ -113,8 +115,11 @@ On P17's it passes:
 
 Without its cell each of the two ends reads +9.2 ps, under the 10 ps routed
 margin that the flow holds every end to; they meet hold (0 ps) without it.
-The check tests one cell at a time: where two cells sit on one end, each may
-pass alone while the end needs one of them.
+The check takes out one cell at a time. It would flag both of two cells on
+one end where either alone would do, as on P16's ``cfg_word[1374]`` and
+``[1404]``, but it does not look for a smaller cell: a ``BUFx2`` counts as
+needed where its end misses the margin without it, even if a smaller delay
+would meet it.
 
 Trials
 ------
@@ -192,7 +197,7 @@ hold cells, um2                94.3          82.6
 standard cells                 14,948        14,877
 =============================  ============  ============
 
-The 114 port buffers that went back to ``BUFx2`` count as port buffers again
+The port buffers that went back to ``BUFx2`` count as port buffers again
 (5,781 to 5,898).
 
 Figures
