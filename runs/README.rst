@@ -59,4 +59,6 @@ P17        helm_slice  release PASS     +8.2        0          +10.1      0     
 P17 B0     helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p17-release-1.2.rst
 P17        helm_cfg    release PASS     +96.7       0          +10.2      0           0      125,403    p17-release-1.2.rst
 P17 B0     helm_cfg    release PASS     +76.3       0          +10.2      0           0      125,403    p17-release-1.2.rst
+P17 D      helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p17-release-1.2.rst
+P17 D B0   helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p17-release-1.2.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

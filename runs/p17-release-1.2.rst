@@ -253,5 +253,34 @@ DRC windows
 
 The sign-off runs and the release bars drew the default windows of each
 configuration (307 of the top's 1,534, 65 of the slice's 324), all clean
-beyond the stock rule classes. Four further seeds per configuration were
-running when this record was first committed.
+beyond the stock rule classes.
+
+The top's further draws ran on the same layouts built again from a clean
+clone of commit 2a6f8e3 (its changes after c0782cd are in documents only),
+with an empty build folder: ``make layouts`` (21 minutes), the four sign-off
+runs and the project's checks. That build reproduced P17: the routed top's
+picture is the committed one byte for byte, the hold recovery step logged
+the same three lines as above, every figure that runs/signoff.csv holds for
+the four configurations came out the same to the digits recorded, all four
+ended SIGNOFF PASS and every project check passed. Seeds 1 to 4 of the DRC
+check then ran on each top, two draws at a time, 48 to 57 minutes each.
+``scripts/drc_windows.py`` counts the distinct windows:
+
+=====================  =====================  =================  ==========  ==========
+configuration          draws                  distinct windows   P16         release
+                                                                             1.1
+=====================  =====================  =================  ==========  ==========
+helm_cfg               sign-off, seeds 1-4    710 of 1,534       710         741
+helm_cfg_b0            sign-off, seeds 1-4    710 of 1,534       710         741
+helm_slice             sign-off, P16's        138 of 324         138         140
+                       seeds 1-4
+helm_slice_b0          sign-off, P16's        138 of 324         138         140
+                       seeds 1-4
+=====================  =====================  =================  ==========  ==========
+
+Every draw of the top was clean beyond the stock rule classes, whose
+markers the check does not judge (71,147 to 74,062 a draw, in 15 or 16 such
+rules). The slice's ``final.def`` and its B0 round are P16's byte for byte,
+and P16's five draws of each slice configuration, all clean, ran on the GDS
+that P16's build streamed from that same DEF; the slice's seeds were not run
+again on this build. The windows not drawn were not checked.
