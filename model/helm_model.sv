@@ -28,7 +28,8 @@ package helm_model_pkg;
   localparam int RESET_ACCESS_CYCLES = 6;
   localparam int APB_RESET_OUT = 4;
   localparam int CORE_ACCESS_CYCLES = 4;
-  localparam int RESET_OUT_MAX = 16;
+  // vliw_cmd_ready may rise one edge late where the reset synchronizer takes one edge more
+  localparam int READY_LATE_EDGES = 1;
   localparam int FIRST_ADDRESS_WAIT = 40;
   localparam int LOADER_STALL = 400;
   localparam int HISTORY = 4096;
@@ -36,6 +37,16 @@ package helm_model_pkg;
   // The core makes a register access at the fourth clk edge after the apb_clk edge that raises the
   // request: the synchronizer's two flops, the capture of the held request and the access itself.
   localparam int CORE_ACCESS_EDGES = 4;
+
+  // The APB side sets PREADY at the third apb_clk edge after it raises a request, and the bus sees it at
+  // the fourth
+  localparam int REQUEST_READY_EDGES = 4;
+
+  // PEND ends an access with PSLVERR at the 5th edge at which it sees the core in reset
+  localparam int PEND_DOWN_EDGES = 5;
+
+  // The core registers clear their read data and acknowledge at the third clk edge after rst_n falls
+  localparam int CORE_CLEAR_EDGES = 2;
 
   // ERROR[3] is checked edge by edge on its own, not in the register's window
   localparam logic [31:0] EXIT_LOST = 32'h8;
@@ -354,6 +365,7 @@ package helm_model_pkg;
     int          banks;
     int          errors;
     int          error_limit;
+    int          shown_limit;
     bit          verbose;
     longint      now;
     helm_pins_t  pins;
@@ -452,6 +464,35 @@ package helm_model_pkg;
     // Four edges include the two of the reset synchronizer, which test mode bypasses
     int     reset_out_min;
 
+    // The core reset as the APB side sees it: its reset synchronizer, core_seen and core_up, and for each
+    // apb_clk edge whether it sampled core_up low and the clk edge count at that time
+    longint apb_edge_count;
+    bit     apb_sync_first;
+    bit     apb_sync_second;
+    bit     apb_core_seen;
+    bit     apb_core_up;
+    bit     apb_core_down[HISTORY];
+    longint apb_now_at[HISTORY];
+    bit     apb_test_mode;
+
+    // The core registers' own reset at each clk edge, through the core's synchronizer and two flops
+    bit     core_sync_first;
+    bit     core_sync_second;
+    bit     core_first_n;
+    bit     core_regs_n;
+    bit     core_regs_up[HISTORY];
+
+    // The last core register access: its setup edge, the first edge from there at which the APB side saw
+    // the core in reset (-1 if none), whether its request was withdrawn, the edge that set PREADY where it
+    // completed normally, and the model's verdict for the bench
+    longint last_setup_edge;
+    longint last_down_edge;
+    bit     last_withdrawn;
+    longint last_ack_edge;
+    bit     last_error_due;
+    int     last_error_run;
+    bit     last_read_cleared;
+
     // Load/store pass-through
     logic [1023:0] ldst_ring[4];
     longint        ldst_valid_from;
@@ -485,6 +526,7 @@ package helm_model_pkg;
       banks = bank_count;
       errors = 0;
       error_limit = 20;
+      shown_limit = 20;
       verbose = 0;
       now = -1;
       staging = 0;
@@ -505,6 +547,27 @@ package helm_model_pkg;
       reset_fall = 0;
       reset_rise = NEVER;
       reset_out = NEVER;
+      apb_edge_count = 0;
+      apb_sync_first = 0;
+      apb_sync_second = 0;
+      apb_core_seen = 0;
+      apb_core_up = 0;
+      foreach (apb_core_down[i])
+        apb_core_down[i] = 1;
+      apb_test_mode = 0;
+      core_sync_first = 0;
+      core_sync_second = 0;
+      core_first_n = 0;
+      core_regs_n = 0;
+      foreach (core_regs_up[i])
+        core_regs_up[i] = 0;
+      last_error_due = 0;
+      last_error_run = 0;
+      last_read_cleared = 0;
+      last_setup_edge = -1;
+      last_down_edge = -1;
+      last_withdrawn = 0;
+      last_ack_edge = -100;
       done_seen = 0;
       runs_started = 0;
       stat_contexts = 0;
@@ -530,7 +593,7 @@ package helm_model_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= error_limit)
+      if (errors <= shown_limit)
         $display("ERROR cycle %0d: %s", now, message);
     endfunction
 
@@ -1756,6 +1819,18 @@ package helm_model_pkg;
       now++;
       pins = p;
 
+      // core registers' reset
+      core_regs_up[now % HISTORY] = core_regs_n;
+      core_regs_n = core_first_n;
+      core_first_n = apb_test_mode ? (p.rst_n === 1'b1) : core_sync_second;
+      if (p.rst_n !== 1'b1) begin
+        core_sync_first = 0;
+        core_sync_second = 0;
+      end else begin
+        core_sync_second = core_sync_first;
+        core_sync_first = 1;
+      end
+
       // reset tracking
       if (p.rst_n !== 1'b1) begin
         if (core_state != CORE_RESET) begin
@@ -1799,8 +1874,9 @@ package helm_model_pkg;
           rready_up = 1;
         if (p.cmd_ready !== 1'b1) begin
           check_reset_outputs();
-          if (now > reset_rise + RESET_OUT_MAX && !out_late_reported) begin
-            fail("vliw_cmd_ready not high 16 cycles after rst_n rose");
+          if (now >= reset_rise + reset_out_min + READY_LATE_EDGES && !out_late_reported) begin
+            fail($sformatf("vliw_cmd_ready not high by clk edge %0d after rst_n rose",
+                           reset_out_min + READY_LATE_EDGES));
             out_late_reported = 1;
           end
           return;
@@ -1909,6 +1985,48 @@ package helm_model_pkg;
       staging = 0;
     endfunction
 
+    // The synchronizer asserts as rst_n falls, so a pulse between two apb_clk edges is still seen
+    function void core_pin_low();
+      apb_sync_first = 0;
+      apb_sync_second = 0;
+      core_sync_first = 0;
+      core_sync_second = 0;
+    endfunction
+
+    function void apb_edge(logic rst_n, logic test_mode);
+      bit seen_n;
+      apb_edge_count++;
+      apb_test_mode = (test_mode === 1'b1);
+      apb_core_down[apb_edge_count % HISTORY] = !apb_core_up;
+      apb_now_at[apb_edge_count % HISTORY] = now;
+      seen_n = (test_mode === 1'b1) ? (rst_n === 1'b1) : apb_sync_second;
+      apb_core_up = apb_core_seen;
+      apb_core_seen = seen_n;
+      if (rst_n !== 1'b1) begin
+        core_pin_low();
+      end else begin
+        apb_sync_second = apb_sync_first;
+        apb_sync_first = 1;
+      end
+    endfunction
+
+    function bit apb_saw_down(longint edge_index);
+      return apb_core_down[edge_index % HISTORY];
+    endfunction
+
+    // First edge of an access, from its setup edge to the one that set PREADY, at which the APB side saw
+    // the core in reset, or -1. run counts the edges in a row from there, up to RESET_ACCESS_CYCLES.
+    function longint apb_down_edge(longint setup_edge, int cycles, output int run);
+      run = 0;
+      for (longint e = setup_edge; e < setup_edge + cycles; e++)
+        if (apb_saw_down(e)) begin
+          for (longint f = e; f < setup_edge + cycles && apb_saw_down(f) && run < RESET_ACCESS_CYCLES; f++)
+            run++;
+          return e;
+        end
+      return -1;
+    endfunction
+
     // Core resets seen from an APB access that began at t0 and ended at t1
     function bit reset_during(longint t0, longint t1);
       return reset_fall > t0 && reset_fall <= t1;
@@ -2013,7 +2131,7 @@ package helm_model_pkg;
     // 7 CONTEXTS, 8 LOADS, 9 STAGE, 10 not in the map
     function void apb_complete(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
                                logic error, longint t0, longint t1, int cycles, bit aborted,
-                               bit apb_early = 0, longint request_now = -1);
+                               bit apb_early = 0, longint request_now = -1, longint setup_edge = -1);
       int kind;
       int index;
       bit apb_domain;
@@ -2046,15 +2164,18 @@ package helm_model_pkg;
         return;
       end
 
-      // Core domain. An access that meets the start of a core reset may end either way. One that finds
-      // the core in reset ends with PSLVERR after at most 5 waiting cycles, or completes if the core
-      // came out meanwhile. One begun after vliw_cmd_ready rose completes normally.
-      if (reset_during(t0, t1)) begin
+      // Core domain, against the core reset as the APB side sees it. For an access set up while the APB
+      // domain was in reset, whose first edge is not known: one that meets the start of a core reset may
+      // end either way, one that finds the core in reset ends with PSLVERR after at most 5 waiting
+      // cycles, or completes if the core came out meanwhile.
+      if (!apb_early && setup_edge >= 0) begin
+        if (!core_access_ends(write, address, kind, index, error, rdata, t0, t1, cycles, setup_edge))
+          return;
+      end else if (reset_during(t0, t1)) begin
         if (write && kind == 1)
           commit_either(index);
         return;
-      end
-      if (began_in_reset(t0)) begin
+      end else if (began_in_reset(t0)) begin
         if (error === 1'b1) begin
           if (cycles > RESET_ACCESS_CYCLES)
             fail($sformatf("APB %s of %h in core reset took %0d access cycles before PSLVERR, at most %0d",
@@ -2131,6 +2252,157 @@ package helm_model_pkg;
              fail($sformatf("LOADS reads %0d, expected%s", rdata, loads_history.describe(t0 - 2, t1 + 2)));
         default: ;
       endcase
+    endfunction
+
+    // Core registers out of reset at every clk edge from first to last
+    function bit core_regs_up_from(longint first, longint last);
+      for (longint k = first; k <= last; k++)
+        if (k >= 1 && k > now - HISTORY && !core_regs_up[k % HISTORY])
+          return 0;
+      return 1;
+    endfunction
+
+    // The core's acknowledge of a request raised at apb_clk edge raise_edge, as sampled at edge edge_index.
+    // The core takes the request at the third clk edge after it rises and answers at the fourth (a
+    // descriptor read one later), if its registers are out of reset from the edge before it takes it on.
+    // That edge also ends the wait for a low request after a core reset, since the request rose after it.
+    function bit core_ack_at(longint raise_edge, longint edge_index, bit desc_read);
+      longint raised;
+      longint sampled;
+      raised = apb_now_at[raise_edge % HISTORY];
+      sampled = apb_now_at[edge_index % HISTORY];
+      return sampled >= raised + CORE_ACCESS_EDGES + desc_read && core_regs_up_from(raised + 2, sampled);
+    endfunction
+
+    // The APB side's state machine over one access, from its setup edge to the edge that set PREADY.
+    // PEND counts the edges at which it sees the core in reset, from 0 at each entry. At an edge with the
+    // core seen up it raises the request, unless the acknowledge of the request it withdrew is still seen,
+    // which holds the count as it is. Returns the edge at which PEND ends the access with PSLVERR, or -1.
+    function longint apb_walk(longint setup_edge, longint end_edge, bit desc_read, output bit withdrawn,
+                              output longint raise, output bit waiting);
+      longint withdraw;
+      int     count;
+      withdrawn = 0;
+      withdraw = -1;
+      raise = -1;
+      count = 0;
+
+      // the last access's acknowledge is seen up to two edges after it ended, unless a core reset cleared it
+      waiting = apb_saw_down(setup_edge) ||
+                (last_ack_edge >= setup_edge - 2 &&
+                 core_regs_up_from(apb_now_at[last_ack_edge % HISTORY], apb_now_at[(setup_edge - 2) % HISTORY]));
+      if (!waiting)
+        raise = setup_edge;
+
+      for (longint e = setup_edge + 1; e <= end_edge; e++) begin
+        if (!waiting) begin
+          if (apb_saw_down(e)) begin
+            waiting = 1;
+            withdrawn = 1;
+            withdraw = e;
+            count = 0;
+          end
+        end else if (!apb_saw_down(e)) begin
+          if (!(withdraw >= 0 && e - 2 <= withdraw && core_ack_at(raise, e - 2, desc_read))) begin
+            waiting = 0;
+            raise = e;
+          end
+        end else if (count == PEND_DOWN_EDGES - 1) begin
+          return e;
+        end else begin
+          count++;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A core register access against the core reset as the APB side sees it, by apb_walk. Returns 1 where
+    // the access completed normally and its data is checked as usual.
+    function bit core_access_ends(bit write, logic [11:0] address, int kind, int index, logic error,
+                                  logic [31:0] rdata, longint t0, longint t1, int cycles, longint setup_edge);
+      string  access;
+      string  late;
+      longint down;
+      longint end_edge;
+      longint error_edge;
+      longint raise;
+      bit     waiting;
+      int     run;
+      access = $sformatf("APB %s of %h", write ? "write" : "read", address);
+      late = (reset_out != NEVER && t0 >= reset_out && t0 < reset_out + 400) ? ", begun after vliw_cmd_ready rose" : "";
+      down = apb_down_edge(setup_edge, cycles, run);
+      end_edge = setup_edge + cycles - 1;
+      error_edge = apb_walk(setup_edge, end_edge, kind <= 1 && !write, last_withdrawn, raise, waiting);
+
+      // figures for the bench
+      last_setup_edge = setup_edge;
+      last_down_edge = down;
+      last_error_due = error_edge >= 0;
+      last_error_run = 0;
+      for (longint e = end_edge; e >= setup_edge && apb_saw_down(e); e--)
+        last_error_run++;
+      last_read_cleared = 0;
+      last_ack_edge = (error === 1'b0 && error_edge < 0 && !waiting) ? end_edge : -100;
+
+      if (error === 1'b1 && error_edge == end_edge) begin
+        if (write && kind == 1 && reset_during(t0, t1))
+          commit_either(index);
+        return 0;
+      end
+      if (error !== 1'b0) begin
+        if (down < 0)
+          fail($sformatf("%s with PSLVERR%s", access, late));
+        else if (error_edge >= 0)
+          fail($sformatf("%s ended with PSLVERR %0d apb_clk edge(s) after the APB side saw the core in reset, expected %0d%s",
+                         access, end_edge + 1 - down, error_edge + 1 - down, late));
+        else
+          fail($sformatf("%s ended with PSLVERR %0d apb_clk edge(s) after the APB side saw the core in reset, before it had waited for %0d edges with the core seen in reset%s",
+                         access, end_edge + 1 - down, PEND_DOWN_EDGES, late));
+        return 0;
+      end
+      if (error_edge >= 0) begin
+        fail($sformatf("%s without PSLVERR, though it waited for %0d apb_clk edges with the core seen in reset, %0d edge(s) before it completed",
+                       access, PEND_DOWN_EDGES, end_edge - error_edge));
+        return 0;
+      end
+      if (waiting) begin
+        if (apb_saw_down(end_edge))
+          fail($sformatf("%s completed at an apb_clk edge at which the APB side saw the core in reset", access));
+        else
+          fail($sformatf("%s completed %0d apb_clk edge(s) after the APB side saw the core in reset, before its request could be made again",
+                         access, end_edge + 1 - down));
+        return 0;
+      end
+      if (last_withdrawn && end_edge + 1 < raise + REQUEST_READY_EDGES) begin
+        fail($sformatf("%s completed %0d apb_clk edge(s) after the APB side saw the core in reset, before its request could be made again (%0d at the earliest)",
+                       access, end_edge + 1 - down, raise + REQUEST_READY_EDGES - down));
+        return 0;
+      end
+
+      // A read answered just before the APB side saw a reset returns 0 once the reset has cleared the core's
+      // read data, which happens before the APB side takes it
+      if (down < 0 && reset_during(t0, t1)) begin
+        if (!write && reset_fall + CORE_CLEAR_EDGES <= apb_now_at[end_edge % HISTORY]) begin
+          last_read_cleared = 1;
+          if (rdata !== 32'h0)
+            fail($sformatf("%s reads %h after the core reset cleared its read data, expected 0", access, rdata));
+          return 0;
+        end
+        if (write && kind == 1)
+          commit_either(index);
+        return 0;
+      end
+      if (down >= 0 || began_in_reset(t0)) begin
+        if (core_state != CORE_RUN || reset_out > t1) begin
+          fail($sformatf("APB access to core register %h in core reset without PSLVERR", address));
+          return 0;
+        end
+        if (write && kind == 1 && !commit_applied[index]) begin
+          commit_applied[index] = 1;
+          commit_apply(index, reset_out);
+        end
+      end
+      return 1;
     endfunction
 
     function void defer(int kind, longint t0, longint t1, logic [31:0] observed, longint due);

@@ -28,9 +28,11 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "helm_slice"
-lef = "build/eco/helm_slice_b0/views/helm_slice.lef"
+# The slice's views written for the hand-off (make views), which time its
+# ldst_in pins through the wire behind them
+lef = "build/views/helm_slice_b0/helm_slice.lef"
 gds = "build/eco/helm_slice_b0/final.gds"
-lib = { slow = "build/eco/helm_slice_b0/views/helm_slice_slow.lib", typical = "build/eco/helm_slice_b0/views/helm_slice_typical.lib", fast = "build/eco/helm_slice_b0/views/helm_slice_fast.lib" }
+lib = { slow = "build/views/helm_slice_b0/helm_slice_slow.lib", typical = "build/views/helm_slice_b0/helm_slice_typical.lib", fast = "build/views/helm_slice_b0/helm_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -185,4 +187,40 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/error3_read_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_release_rtl.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_request_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_count_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_idle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_core_seen.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_retry_after_ack.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_pend_no_ack_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r26_pend_count_cleared.patch"
 fails = "bench"

@@ -184,10 +184,15 @@ module helm_tb;
     end
   end
 
+  // The APB side's own view of the core reset
+  always @(negedge bus.rst_n)
+    model.core_pin_low();
+
   // APB reset keeps apb_pready low
   int apb_reset_edges = 0;
 
   always @(posedge bus.apb_clk) begin
+    model.apb_edge(bus.rst_n, bus.test_mode);
     if (bus.apb_rst_n !== 1'b1) begin
       apb_reset_edges++;
       bench.apb_out_edges = 0;
