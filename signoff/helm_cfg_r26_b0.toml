@@ -1,227 +1,0 @@
-# Release 1.3 at B0: the changed top timed at the B0 period against the
-# slice's B0 views. It needs no round of its own, so its layout is the A0
-# ECO's, streamed with the B0 slice's GDS (make eco-helm_cfg-eco-b0, which
-# compares the two DEFs).
-include = "signoff/helm_cfg.limits.toml"
-design = "designs/helm_cfg_r26.json"
-
-[files]
-synth = "build/eco/helm_cfg_r26/synth/helm_cfg/helm_cfg.v"
-def = "build/eco/helm_cfg_r26_b0/final.def"
-gds = "build/eco/helm_cfg_r26_b0/final.gds"
-
-# The change is made in metal on release 1.2's routed top: spare cells are
-# joined to its nets, so every cell keeps its place, and the clock tree (the
-# spare flops were sinks from the start), ports, pins and outline are the base's
-[frozen]
-start = "build/layout/helm_cfg/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 fixes review row R26 by a metal-only ECO on the routed top of release 1.2"
-
-# The workload runs the core clock at the B0 period, as the power check asks
-[power]
-workload = "test=workload +period_ns=1.01725"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "helm_slice"
-# The slice's views written for the hand-off (make views), which time its
-# ldst_in pins through the wire behind them; the release 1.2 views read that
-# hold up to 6.8 ps more kindly than flat timing
-lef = "build/views/helm_slice_b0/helm_slice.lef"
-gds = "build/eco/helm_slice_b0/final.gds"
-lib = { slow = "build/views/helm_slice_b0/helm_slice_slow.lib", typical = "build/views/helm_slice_b0/helm_slice_typical.lib", fast = "build/views/helm_slice_b0/helm_slice_fast.lib" }
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/helm_cfg/func.sdc"]
-vars = { CORE_PERIOD_PS = "1017.25" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/helm_cfg/shift.sdc"]
-
-# Core clock at B0, 983.04 MHz
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 1.01725
-uncertainty_ns = [0.008, 0.030]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_arlen", "axi_arsize", "axi_arburst"]
-reason = "every burst is 16 beats of 16 bytes, INCR, as the specification fixes"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
-reason = "bursts start on 256-byte boundaries: contexts are 512-byte aligned and each is read as two bursts"
-
-# Driver and load on every port, and the budgets of ports that the limits leave out
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["scan_en", "scan_in", "test_mode", "rst_n", "apb_rst_n"]
-input_pct = [0.0, 10.0]
-
-[[timing.port]]
-name = "scan_out"
-output_pct = [0.0, 10.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 10.0]
-output_pct = [0.0, 10.0]
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "accesses are 32 bits wide, so the byte address bits 1:0 are ignored, as the specification states"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into its own synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan controls reset directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request"]
-reason = "APB request level into the core's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_ack"]
-reason = "core acknowledge level into the APB side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.staging"]
-reason = "held from before the request rises until the acknowledge is seen; the core samples them when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata"]
-reason = "written before the acknowledge rises and held until the request falls; the APB side samples it when the synchronized acknowledge rises"
-
-# ERROR[3] mutants, each caught by the bench
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_set_or.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_set_no_exit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_set_no_abort.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_set_raw_exit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_set_raw_pins.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_no_hold.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_clear_wrong_bit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_clear_no_select.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_clear_wins.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_clear_ignored.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_reset_one.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_reset_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_read_bit4.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/error3_read_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_release_rtl.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_request_held.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_count_kept.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_ready.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_idle.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_core_seen.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_retry_after_ack.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_pend_no_ack_wait.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/helm_cfg_r26/faults/r26_pend_count_cleared.patch"
-fails = "bench"
