@@ -19,10 +19,7 @@ CHECKS_SRAM_LIBS := $(addprefix $(LAYOUT_NLDM)/,$(addsuffix .lib,$(CHECKS_MACROS
 
 # The newest stage of a level that is not older than its placement, from a list
 # of stages. It is called inside the rules below, which eval expands once more.
-# A level's routed checks read its final database: the top's is the one that
-# release 1.3's metal-only change left, beside its base
 checks_results = $(or $(CHECKS_RESULTS_$(1)),$(call layout_results,$(1)))
-CHECKS_RESULTS_helm_cfg = $(ECO_CHANGE_RESULTS)
 
 # The top times the slice through the views written for the hand-off, at each stepping
 CHECKS_SLICE_VIEWS    := $(BUILD)/views/helm_slice_a0
@@ -74,16 +71,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call checks_scan,$(level))))
 
 # Reset from power-up X on the RTL and on the synthesized netlists
-# The top is release 1.3's changed RTL and its synthesized netlist
 CHECKS_RESET_BENCH := tests/cases/reset_x_tb.sv
-CHECKS_RESET_NETLISTS := $(SYNTH_BUILD)/helm_slice/helm_slice.v $(ECO_CHANGE_SYNTH)
+CHECKS_RESET_NETLISTS := $(foreach level,$(LEVELS),$(SYNTH_BUILD)/$(level)/$(level).v)
 
 .PHONY: checks-reset-rtl checks-reset-netlist
 checks-reset-rtl:
 	rm -rf $(CHECKS_BUILD)/reset/rtl
 	mkdir -p $(CHECKS_BUILD)/reset/rtl
 	cd $(CHECKS_BUILD)/reset/rtl && ulimit -v $(CHECKS_MEMORY_KB) && \
-	  poppy sim -I $(abspath $(ECO_FUNCTION)/source/rtl) $(abspath $(ECO_CHANGE_SOURCES) $(CHECKS_MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.v) \
+	  poppy sim -I $(CURDIR)/rtl $(abspath $(call synth_sources,helm_cfg) $(CHECKS_MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.v) \
 	    $(abspath $(CHECKS_RESET_BENCH)) --top reset_x_tb --seed 1 --threads $(CHECKS_THREADS) > sim.log 2>&1; \
 	  status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -qx 'RESET X PASS' sim.log
 
@@ -299,8 +295,8 @@ checks-flat-timing-b0:
 # watched. CHECKS_GATES_RTL points the RTL elsewhere, to see the check fail.
 CHECKS_GATES_WATCH  := tests/cases/clock_gate_check.sv
 CHECKS_GATES_GROUPS := 42
-CHECKS_GATES_DESIGN := designs/helm_cfg_r26.json
-CHECKS_GATES_SOURCE := $(ECO_FUNCTION)/source/rtl
+CHECKS_GATES_DESIGN := designs/helm_cfg.json
+CHECKS_GATES_SOURCE := rtl
 CHECKS_GATES_RTL    ?= $(CHECKS_GATES_SOURCE)
 
 .PHONY: checks-clock-gates
@@ -344,7 +340,7 @@ checks-exit-path:
 	  stepping=$${entry%%=*}; rest=$${entry#*=}; period=$${rest%%=*}; views=$${rest#*=}; \
 	  test -f $$views/helm_slice_slow.lib || { echo "FAIL exit_path: no $$views/helm_slice_slow.lib"; exit 1; }; \
 	  CHECK_STEPPING=$$stepping CORE_PERIOD_PS=$$period CHECK_DB=$(call checks_results,helm_cfg)/6_final.odb \
-	  CHECK_SPEF=$(ECO_CHANGE)/request_retry.spef CHECK_SDC=constraints/helm_cfg/func.sdc \
+	  CHECK_SPEF=$(LAYOUT_BUILD)/helm_cfg/final_timing.spef CHECK_SDC=constraints/helm_cfg/func.sdc \
 	  CHECK_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS) $$views/helm_slice_slow.lib" \
 	  $(LAYOUT_PNR) -exit -no_splash -threads $(CHECKS_THREADS) scripts/exit_path.tcl \
 	    > $(CHECKS_BUILD)/exit_path/$$stepping.txt 2>&1 || { tail -5 $(CHECKS_BUILD)/exit_path/$$stepping.txt; exit 1; }; \
@@ -360,7 +356,7 @@ CHECKS_HOLD_MARGIN := $(shell sed -n 's/^export ROUTED_HOLD_MARGIN *= *//p' flow
 checks-hold-need:
 	mkdir -p $(CHECKS_BUILD)/hold_need
 	test -n "$(CHECKS_HOLD_MARGIN)" || { echo "FAIL hold_need: no ROUTED_HOLD_MARGIN in flow/helm_cfg/config.mk"; exit 1; }
-	CHECK_DB=$(call checks_results,helm_cfg)/6_final.odb CHECK_SPEF=$(ECO_CHANGE)/request_retry.spef \
+	CHECK_DB=$(call checks_results,helm_cfg)/6_final.odb CHECK_SPEF=$(LAYOUT_BUILD)/helm_cfg/final_timing.spef \
 	  CHECK_SDC=constraints/helm_cfg/func.sdc CHECK_MARGIN=$(CHECKS_HOLD_MARGIN) CHECK_PORTS="cfg_word* ldst_out*" \
 	  CHECK_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(CHECKS_SRAM_LIBS) $(CHECKS_SLICE_VIEWS)/helm_slice_slow.lib" \
 	  CHECK_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(CHECKS_SRAM_LIBS) $(CHECKS_SLICE_VIEWS)/helm_slice_fast.lib" \

@@ -6,8 +6,8 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_TECH_LEF := $(LAYOUT_ASAP7)/lef/asap7_tech_1x_201209.lef
 
-# The released top: release 1.3's metal-only ECO of release 1.2's routed top
-VIEWS_TOP_DB  ?= $(ECO_CHANGE_RESULTS)/6_final.odb
+# The routed top
+VIEWS_TOP_DB  ?= $(call layout_results,helm_cfg)/6_final.odb
 VIEWS_TOP_DEF ?= $(patsubst %.odb,%.def,$(VIEWS_TOP_DB))
 
 # Each input is taken as driven by the cell that the port budgets assume
