@@ -51,7 +51,7 @@ SIGNOFF_CHECKS  := checks checks-flat-timing-b0 checks-spares checks-exit-path c
   checks-lef checks-liberty checks-views-faults
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-checks layouts release drc-seeds handoff
+.PHONY: signoff signoff-checks layouts release drc-seeds handoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 layouts:
 	$(MAKE) synth-helm_slice synth-helm_cfg
 	$(MAKE) layout-helm_slice-final
@@ -63,8 +63,13 @@ layouts:
 	$(MAKE) views
 
 signoff: layouts
-	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || exit 1; done
+	$(MAKE) -j2 signoff-helm_slice signoff-helm_slice_b0
+	$(MAKE) -j2 signoff-helm_cfg signoff-helm_cfg_b0
 	$(MAKE) signoff-checks
+
+# One configuration; make signoff runs the two steppings of a level side by side
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # The project's own checks of make signoff; -k runs them all, and any failure fails the target
 signoff-checks:
