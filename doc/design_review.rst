@@ -464,9 +464,11 @@ with them.
        completes normally but returns 0, because the core reset clears the
        read data first, ``DESC_HI`` reads included. Release 1.2 did the same.
      - minor
-     - No change; the specification states it.
-     - The model expects 0 for such a read, and ``+test=reset_ready`` makes
-       60 of them
+     - Fixed. The core's read data (``u_regs.core_rdata``) is kept out of the
+       core reset, so such a read returns the value from before the reset.
+     - ``+test=reset_read``, which sweeps the fall of ``rst_n`` across the
+       ``apb_clk`` period during such a read, and the fault
+       ``rdata_core_reset``
    * - R32
      - Third form, ``clk`` at half the ``apb_clk`` period: read A is raised at
        the first ``apb_clk`` edge after a one-cycle reset; the core takes it,
@@ -499,3 +501,52 @@ with them.
      - No change; the specification states that the count restarts at each
        withdrawal.
      - Not simulated
+
+Further faults
+--------------
+
+Four more faults were fixed at their cause, three in the RTL and the
+specification and one in the build rule of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R35
+     - A start's bank choice in the cycle after a prefetch of a loaded kernel
+       is taken passed over that bank and evicted a pending bank of another
+       kernel. With two banks, kernel a loaded in bank 0 and b pending in
+       bank 1, the start of c chose bank 1.
+     - major
+     - Fixed. The pending mark counts in the choice from the edge at which
+       the prefetch is taken.
+     - ``+test=pend_choice`` and the fault ``pend_mark_gap``
+   * - R36
+     - A bankless prefetch whose failing beat was accepted at the edge at
+       which the running kernel's done pulse rose took that kernel's bank at
+       the next edge and turned it failed (one bank, ``TAG_0`` read
+       0x00013533).
+     - major
+     - Fixed. Every action that an error stops (addresses, the bank choice,
+       the completion) stops from the cycle of the failing beat.
+     - ``+test=fault_choice`` and the fault ``choice_after_fault``
+   * - R37
+     - A ``STATUS`` read that took its data in the cycle in which a waiting
+       start's job was handed to the loader read 0x1 instead of 0x3, after a
+       done pulse and after a drain.
+     - minor
+     - Fixed. ``STATUS[1]`` includes the job being handed over.
+     - ``+test=status_handover`` and the fault ``status_handover``
+   * - R38
+     - The recipe of ``make signoff`` had lost the project's own checks (the
+       checks line belonged to another rule), so a failing check could not
+       fail ``make signoff``.
+     - major
+     - Fixed. The checks run again in ``make signoff``, which fails when one
+       fails.
+     - The sign-off run of this change (``make signoff``)

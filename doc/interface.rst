@@ -171,8 +171,9 @@ the register until it can be taken:
 - a prefetch is taken when it needs no load, or when the loader can accept a job.
 
 ``vliw_cmd_ready`` is therefore low while a start waits behind a running kernel
-or a prefetch waits for the loader. A start whose kernel is loading is taken and
-waits for the load in the controller, so ``vliw_cmd_ready`` rises again.
+or a prefetch waits for the loader. A start whose kernel a prefetch is loading
+is taken and waits for that load in the controller, so ``vliw_cmd_ready`` rises
+again.
 
 A kernel is *resident* when a bank tag holds its number in the state loading,
 loaded, pending or running and the tag is not stale. A start of a resident,
@@ -185,8 +186,10 @@ Start latency
 When a start of a loaded or pending kernel is accepted at edge n while no
 kernel is running, context 0 is in the controller's issue register after edge
 n+2 and ``cfg_valid`` and ``cfg_word`` show it after edge **n+6**. This start
-latency of 6 cycles is fixed. A start that must wait for a load issues context
-0 no earlier than 2 cycles after its tag turns loaded.
+latency of 6 cycles is fixed. A start accepted at the edge at which a done
+pulse rises, or later, counts as accepted while no kernel is running. A start
+that must wait for a load issues context 0 no earlier than 2 cycles after the
+load ends.
 
 Context sequence
 ~~~~~~~~~~~~~~~~
@@ -281,10 +284,11 @@ A prefetch of a loaded kernel makes its tag pending, and a prefetch of a
 loading, pending or running kernel changes nothing. Any other start or
 prefetch (a miss, a failed or a stale kernel) asks the loader for a load, except
 that a start of a kernel whose tag is failed and not stale ends at once with
-status 2. At the end of a kernel its bank becomes loaded, or empty if the tag
-was made stale while it ran.
+status 2. At the end of a kernel, at the edge at which its done pulse rises,
+its bank becomes loaded, or empty if the tag was made stale while it ran. A
+command taken at that edge still sees it running.
 
-A load chooses its bank when its descriptor has been read and found valid,
+A load chooses its bank at the edge after it presents its first read address,
 in this order, lowest bank number first within each step:
 
 1. the failed bank that holds this kernel;
@@ -292,19 +296,29 @@ in this order, lowest bank number first within each step:
 3. a loaded bank;
 4. for a start only, a pending bank.
 
-Loading, running and pending banks are otherwise never taken. A prefetch that
-finds no bank is still accepted by the loader, which reads its contexts into
-the 16-context fill FIFO and writes none until a bank frees. A start that
-misses while the loader holds such a bankless prefetch gets a bank for it by
-the same order if the prefetch is of the start's own kernel; otherwise the
-prefetch is abandoned. A start that misses while the loader is busy with a load
-that has a bank waits for it to end; if that load is of its own kernel, the
-start takes it over and runs when it ends. A prefetch that needs a load while
-the loader holds a bankless prefetch is accepted and dropped, since no bank
-could take it either; this keeps the command register free for the start that
-will free a bank. A prefetch that needs a load waits while a start waits for
-the loader. The bank of a prefetch's load turns pending at the end, and the
-bank of a start's load starts running.
+Loading, running and pending banks are otherwise never taken. A loaded bank
+counts as pending from the edge at which a prefetch of its kernel is taken, so
+a start's load chooses it only in step 4 and a prefetch's load never does.
+
+A prefetch that finds no bank is still accepted by the loader, which reads its
+contexts into the 16-context fill FIFO and writes none until a bank frees. A
+bankless load asks again at every edge until it gets a bank, and a load that
+fails or is abandoned before it has one leaves no tag. A start that misses
+while the loader holds a bankless prefetch of the start's own kernel takes that
+job over, and the job gets a bank by the same order. A bankless prefetch of
+another kernel is abandoned instead. A prefetch that needs a load while the
+loader holds a bankless prefetch is accepted and dropped, since no bank could
+take it either, which keeps the command register free for the start that will
+free a bank. For up to two edges after a bankless prefetch fails or is
+abandoned, a prefetch that needs a load may still be dropped for it. A prefetch
+that needs a load waits while a start waits for the loader.
+
+A start that misses while the loader is busy with a load that has a bank waits
+for it to end. A start whose kernel a prefetch is loading into a bank waits for
+that load too, and launches from the bank once it turns pending. A commit of
+the kernel before that launch empties the bank, and the start loads again with
+the new descriptor. The bank of a prefetch's load turns pending at the
+end, and the bank of a start's load starts running.
 
 A tag turns loaded (or pending) only after the last fill write of its load has
 been written into the slices' SRAMs, so the first read of a new kernel never
@@ -326,13 +340,16 @@ one beat per cycle), a 64-context load takes at most 2,100 cycles from the
 acceptance of its prefetch to the tag turning pending, and under 2,100 is met
 with the loader idle at acceptance.
 
-On an error the load sends no new address after the edge at which the failing
-beat is accepted (one already presented is held until accepted, as AXI
-requires, and drained like the others), and its tag turns failed with its
-kernel number. During a load, a beat that arrives with no burst outstanding is
-also an error; between loads such a beat is ignored. Every beat still outstanding is accepted and dropped, and the
-FIFO is emptied, before the next load sends its first address. A start waiting
-on the load ends with status 2 (``ERROR`` records the kernel number).
+On an error the load presents no new address and asks for no bank after the
+edge at which the failing beat is accepted. An address presented at that edge,
+or already presented, is held until accepted, as AXI requires, and drained like
+the others. A load whose failing beat is accepted before its tag turns at the
+end ends failed, and its tag turns failed, with its kernel number, at the
+second edge after that beat. During a load, until its tag turns, a beat that
+arrives with no burst outstanding is also an error. At other times such a beat
+is ignored. Every beat still outstanding is accepted and dropped, and the FIFO
+is emptied, before the next load sends its first address. A start waiting on
+the load ends with status 2 (``ERROR`` records the kernel number).
 
 Slice behaviour
 ~~~~~~~~~~~~~~~
@@ -386,8 +403,10 @@ low until the core side answers. With the core running at its clock (about
 ten ``clk`` cycles to an ``apb_clk`` cycle), it answers in the fourth access
 cycle. An access whose setup cycle directly follows another core
 register access answers in the fifth, because the acknowledge of the earlier
-access must be seen low first. An access to an address that is not in the map
-completes at once with ``apb_pslverr`` high and no effect.
+access must be seen low first. With a slower ``clk`` a core register answers
+later, after a number of access cycles that is not specified. An access to an
+address that is not in the map completes at once with ``apb_pslverr`` high and
+no effect.
 
 ============  ========  ========  ====  ====================================================
 address       name      domain    type  contents
@@ -415,15 +434,19 @@ banks are not in the map. Reset values are 0. A write to a read-only register
 completes without error and has no effect (for a core register it still
 crosses). Bits not listed read 0.
 
-- ``STATUS[0]`` is high from the cycle a start is taken to its done pulse.
-  ``STATUS[1]`` is high while the loader holds a job, drains, or has a job
-  waiting to begin.
+- ``STATUS[0]`` is high from the cycle a start is taken to its done pulse,
+  whose cycle counts. ``STATUS[1]`` is high while the loader holds a job,
+  drains, or has a job waiting to begin, which includes the cycle in which the
+  controller hands a waiting start's job to the loader. A prefetch still in the
+  command register shows in ``STATUS[2]``, not ``STATUS[1]``.
 - ``ERROR[0]`` and ``ERROR[15:8]`` are set by every load that ends on an AXI
-  error, from a start or a prefetch, with or without a bank. ``ERROR[2]`` is set
-  by every descriptor read that finds ``valid`` low. A start that ends at once
-  on a failed tag sets nothing again. A write of 1 clears bits 0 to 3; the
-  kernel and status fields hold, and an event in the same cycle as the clear
-  wins.
+  error, from a start or a prefetch, with or without a bank, at the third edge
+  after the failing beat is accepted. ``ERROR[2]`` is set by every descriptor
+  read that finds ``valid`` low, at the second edge after the read. The done
+  pulse of a start waiting on that load rises at the same edge. A start that
+  ends at once on a failed tag sets nothing again. A write of 1 clears bits 0
+  to 3; the kernel and status fields hold, and an event in the same cycle as
+  the clear wins.
 - ``ERROR[3]`` (release 1.1) records an exit that an abort took away. It is
   1 after every edge m at which the running kernel accepts an exit
   (``array_exit`` high while an exit is accepted) and accepts a nonzero
@@ -433,6 +456,8 @@ crosses). Bits not listed read 0.
   which the core makes the write, and an event at that edge leaves the bit set.
   A read returns the bit as it stands before the edge at which the core takes
   the read's data, like bits 0 to 2. Release 1.0 reads it as 0.
+- ``CONTEXTS`` counts each context at the second edge after it enters the
+  issue register.
 - ``TAG_b`` shows the exit stage as clamped. A tag emptied by a commit keeps
   its kernel number and shows stale 1 until a new load takes the bank.
 - ``axi_arid`` is taken from ``CTRL`` when a load begins, so a ``CTRL`` write
@@ -454,7 +479,11 @@ loader choosing a bank, and a command       the loader wins; the command sees th
 looking at it, in one cycle                 taken in that cycle
 loader and APB on the descriptor table      the loader wins and APB waits
 start during a load of another kernel       the start waits for the loader, then loads
-start during a load of its own kernel       the start is taken and runs when the load ends
+start during a prefetch's load of its       the start is taken and launches from the bank
+own kernel                                  once it turns pending
+a command's take and a loader event at one  the take sees the state before the edge
+edge (a beat, a completion, the end of a
+drain, a tag turning failed)
 prefetch with no bank free                  accepted; it waits in the loader for a bank
 prefetch while such a prefetch waits        accepted and dropped
 exit and nonzero status at one edge         the status wins and the kernel aborts
@@ -478,17 +507,21 @@ A commit of descriptor d makes every tag that holds kernel d stale:
 - a running tag keeps running on its own copy and becomes empty at the end, so
   the next start of d loads again.
 
-A bankless prefetch of d in the loader is abandoned.
+A bankless prefetch of d in the loader is abandoned. When a failing beat and a
+commit of the loading kernel come within two edges of each other, ``ERROR`` may
+or may not record the failure, and a waiting start may end with status 2 or
+load again.
 
 Descriptor table port
 ~~~~~~~~~~~~~~~~~~~~~
 
 The loader and APB share the table's single port. The loader wins a cycle in
 which both ask, and APB waits. A load reads the descriptor in one cycle, so it
-sees either the whole old or the whole new descriptor: a commit that comes after
-the loader's read makes that load stale as above. This holds for a read that
-found ``valid`` low too: ``ERROR[2]`` is set, and a start waiting on it asks for
-a new load instead of ending with status 3.
+sees either the whole old or the whole new descriptor, and a commit that comes
+after the loader's read makes that load stale as above. A read that found
+``valid`` low still sets ``ERROR[2]``. A start waiting on it asks for a new load
+if the commit comes at the edge after the read, and a later commit finds the
+start ended with status 3.
 
 Resets
 ------
@@ -516,7 +549,8 @@ Core reset alone (``rst_n`` low, APB running):
 - ``cfg_valid``, ``vliw_array_mode``, ``vliw_done_valid``,
   ``vliw_cmd_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the third
   edge after ``rst_n`` falls until the core is out of reset, and the slices'
-  enables at ``cfg_word`` are 0. ``rst_n`` must be low for at least one core
+  enables at ``cfg_word`` are 0. While the core is in reset the other bits of
+  ``cfg_word`` are free. ``rst_n`` must be low for at least one core
   cycle. A pulse shorter than three cycles still resets the core, since the
   synchronizer holds it until two edges after the pin rises;
 - the descriptor table keeps its contents;
@@ -536,16 +570,18 @@ Core reset alone (``rst_n`` low, APB running):
   high neither counts nor restarts the count. At the 5th counted edge the
   access ends, at the next edge, with ``apb_pslverr`` high, so no access
   hangs. The count restarts at each withdrawal, so a train of short resets can
-  keep an access waiting for as long as it lasts. A withdrawn request that the core had already taken is made
-  again, so such a write can take effect twice (a ``DESC_HI`` write commits the
-  same descriptor again, and a write of 1 to ``ERROR`` clears again), and a
-  read returns the second reading. A ``DESC_HI`` write that had already
-  crossed when the reset was asserted and then ends with the error may or may
-  not take effect, any other access that ends with the error has no effect,
-  and a read whose acknowledge the APB side had already taken
-  when ``rst_n`` fell completes normally with 0, since the reset clears the
-  core's read data first. After its reset the core side takes no request
-  until the APB side's request has been seen low;
+  keep an access waiting for as long as it lasts. A withdrawn request that the
+  core had already taken is made again, so such a write can take effect twice
+  (a ``DESC_HI`` write commits the same descriptor again, and a write of 1 to
+  ``ERROR`` clears again). A ``DESC_HI`` write that had already crossed when
+  the reset was asserted and then ends with the error may or may not take
+  effect, and any other access that ends with the error has no effect. A core
+  reset leaves the core's read data unchanged, so a read that the APB side
+  completes before it sees the core in reset returns the value read before the
+  reset, wherever ``rst_n`` falls in the ``apb_clk`` period. A read still
+  waiting when the APB side sees the reset is made again once the core is up
+  and returns the register's value then. After its reset the core side takes
+  no request until the APB side's request has been seen low;
 - APB-domain registers and ``DESC_LO`` writes work as usual;
 - the AXI interconnect is reset with the core, so no beat of an earlier load
   arrives afterwards.
@@ -594,13 +630,17 @@ rose, with its setup sampled at the first or second ``apb_clk`` edge after
 
 APB reset alone (``apb_rst_n`` low, core running):
 
-- the staging register and the APB side of the crossing return to reset, and
-  ``apb_pready`` is low from the third ``apb_clk`` edge after ``apb_rst_n``
-  falls until the domain is out of reset, 4 edges after ``apb_rst_n`` rises.
-  An access set up before then waits with ``apb_pready`` low and completes
-  normally once the domain is out of reset;
+- the APB side acts on the reset at the third ``apb_clk`` edge after
+  ``apb_rst_n`` falls. From then the staging register and the APB side of the
+  crossing are in reset, and ``apb_pready`` is low until the domain is out of
+  reset, 4 edges after ``apb_rst_n`` rises. An access that completes before
+  that edge takes effect, and the reset then clears the staging register. One
+  still open at that edge waits with ``apb_pready`` low and completes normally
+  once the domain is out of reset;
 - kernels, loads and core registers are not affected. A ``DESC_HI`` write
-  already crossing may or may not take effect;
+  under way is made again once the domain is out of reset and commits
+  ``{pwdata, 0}``, having perhaps committed ``{pwdata, staging}`` before, so
+  software writes ``DESC_LO`` and then ``DESC_HI`` again after an APB reset;
 - the first access after the reset ends completes normally.
 
 Scan

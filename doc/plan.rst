@@ -169,9 +169,11 @@ from                        to            scheme                                
 ``u_apb.hold_*``,           ``clk``       held from before the request rises until     B
 ``u_apb.staging``                         the access ends, captured behind the
                                           request's synchronizer
-``u_regs.core_rdata``       ``apb_clk``   held from before the acknowledge rises       B
-                                          until the request falls, captured behind
-                                          the acknowledge's synchronizer
+``u_regs.core_rdata``       ``apb_clk``   written before the acknowledge rises and     B
+                                          held until the next access is answered,
+                                          captured behind the acknowledge's
+                                          synchronizer, and left unchanged by a
+                                          core reset
 ==========================  ============  ===========================================  ==========
 
 A is one core period from the pin with no clock latency, for the asynchronous
