@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=normal",
       "+test=exits,abort",
-      "+test=prefetch",
+      "+test=prefetch,pend_choice",
       "+test=axi_error",
       "+test=backpressure",
       "+test=rewrite",

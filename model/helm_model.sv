@@ -31,6 +31,9 @@ package helm_model_pkg;
   // vliw_cmd_ready may rise one edge late where the reset synchronizer takes one edge more
   localparam int READY_LATE_EDGES = 1;
   localparam int FIRST_ADDRESS_WAIT = 40;
+  // A start whose load begins at its take chooses the load's bank in the cycle in which a prefetch
+  // accepted this many edges after the take is looked up
+  localparam int CHOICE_EDGES = 4;
   localparam int LOADER_STALL = 400;
   localparam int HISTORY = 4096;
 
@@ -213,6 +216,18 @@ package helm_model_pkg;
 
     function logic [31:0] current();
       return value[value.size() - 1];
+    endfunction
+
+    // The last change did not happen: the value before it holds on
+    function void undo();
+      if (value.size() < 2)
+        return;
+      void'(value.pop_back());
+      void'(alt.pop_back());
+      void'(mask.pop_back());
+      void'(from_cycle.pop_back());
+      void'(until_cycle.pop_back());
+      until_cycle[until_cycle.size() - 1] = NEVER;
     endfunction
 
     function bit allows(logic [31:0] observed, longint t0, longint t1);
@@ -427,6 +442,15 @@ package helm_model_pkg;
     longint      first_lo;
     longint      first_hi;
 
+    // Bank given to a start's load at its take, the tag it replaced and the acceptance edges of a
+    // prefetch that may meet the real choice
+    bit          choice_open;
+    int          choice_job;
+    int          choice_bank;
+    helm_tag_t   choice_replaced;
+    longint      choice_lo;
+    longint      choice_hi;
+
     // Command register
     bit     command_full;
     int     command_op;
@@ -637,6 +661,7 @@ package helm_model_pkg;
       previous_done_valid = 0;
       done_queue.delete();
       start_state = START_NONE;
+      choice_open = 0;
       command_full = 0;
       ready_low_cycle = -1;
       ready_deadline = NEVER;
@@ -1332,8 +1357,58 @@ package helm_model_pkg;
         start_state = START_NONE;
         return;
       end
+      choice_open = 1;
+      choice_bank = b;
+      choice_replaced = tags[b];
+      choice_lo = take_lo + CHOICE_EDGES;
+      choice_hi = take_hi + CHOICE_EDGES;
       start_job = new_job(k, 1, b, take_lo, take_hi + 4);
+      choice_job = start_job;
       start_state = START_WAIT_LOAD;
+    endfunction
+
+    // The model gives a start's load its bank at the take, but the load chooses it a few cycles later.
+    // A prefetch taken in between still finds its kernel in the bank that the model gave away, so the
+    // tag is put back, the prefetch takes it and the load chooses again.
+    function bit prefetch_before_choice();
+      int j;
+      int b;
+      longint lo;
+      longint hi;
+      if (!choice_open || command_op != OP_PREFETCH || command_kernel != choice_replaced.kernel ||
+          choice_replaced.stale || !(choice_replaced.state == TAG_LOADED || choice_replaced.state == TAG_PENDING))
+        return 0;
+      j = job_slot(choice_job);
+      if (j < 0 || jobs[j].state != JOB_ACTIVE || jobs[j].bank != choice_bank || command_accepted >= choice_hi)
+        return 0;
+      if (command_accepted >= choice_lo) begin
+        fail($sformatf("testbench: the prefetch of kernel %0d may meet the bank choice of a start's load",
+                       command_kernel));
+        return 0;
+      end
+      choice_open = 0;
+      command_full = 0;
+      lo = command_accepted + 1;
+      hi = command_accepted + 2;
+      ready_deadline = hi + 3;
+      b = choice_bank;
+      tag_history[b].undo();
+      tags[b] = choice_replaced;
+      if (tags[b].state == TAG_LOADED)
+        set_tag(b, TAG_PENDING, lo, hi + 2);
+      b = choose_bank(jobs[j].kernel, 1);
+      if (b < 0) begin
+        fail("model: no bank for a start load");
+        return 1;
+      end
+      jobs[j].bank = b;
+      tags[b].kernel = jobs[j].kernel;
+      tags[b].stale = 0;
+      tags[b].descriptor = jobs[j].descriptor;
+      set_tag(b, TAG_LOADING, jobs[j].created - 2, jobs[j].created + 12);
+      note($sformatf("prefetch of kernel %0d before the choice, job %0d chooses bank %0d", command_kernel,
+                     jobs[j].id, b));
+      return 1;
     endfunction
 
     function void take_prefetch(bit waited);
@@ -1382,6 +1457,8 @@ package helm_model_pkg;
         if (can_take_start())
           take_start(0);
       end else begin
+        if (prefetch_before_choice())
+          return;
         if (resident_bank(command_kernel) >= 0)
           take_prefetch(0);
         else if (start_state == START_WAIT_LOADER)
@@ -2059,6 +2136,8 @@ package helm_model_pkg;
       descriptor_alt[d] = descriptor[d];
       descriptor[d] = commit_value[d];
       descriptor_known[d] = 1;
+      if (choice_open && choice_replaced.kernel == d)
+        choice_replaced.stale = 1;
       for (int b = 0; b < banks; b++)
         if (tags[b].kernel == d && tags[b].state == TAG_EMPTY && !tags[b].stale) begin
           tag_changed_either(b, t0, t0 + COMMIT_WINDOW);

@@ -61,8 +61,9 @@ module helm_bank_tags (
     reg [3:0] exit_stage [0:BANKS-1];
 
     // Launches and pending marks from the controller are registered here, so a tag update never waits for
-    // the command lookup of the same cycle. Until the update lands its bank is kept out of the choice, and
-    // a pending mark lands only on a tag that is still loaded.
+    // the command lookup of the same cycle. Until a launch lands its bank is kept out of the choice, and a
+    // loaded bank with its pending mark on the way is already chosen as pending. A pending mark lands only
+    // on a tag that is still loaded.
     reg [BANKS-1:0] run;
     reg [BANKS-1:0] pend;
     integer         t;
@@ -95,7 +96,7 @@ module helm_bank_tags (
             own_failed[b] = state[b] == FAILED && job_match[b];
             free[b] = (state[b] == EMPTY || state[b] == FAILED) && !run[b];
             loaded[b] = state[b] == LOADED && !run[b] && !pend[b];
-            pending[b] = state[b] == PENDING && choose_start && !run[b];
+            pending[b] = (state[b] == PENDING || (state[b] == LOADED && pend[b])) && choose_start && !run[b];
         end
 
         if (|own_failed) begin

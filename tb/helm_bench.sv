@@ -834,6 +834,116 @@ package helm_bench_pkg;
       exit_noise = 0;
     endtask
 
+    // The prefetch of a loaded kernel swept edge by edge across the bank choice of a start that misses.
+    // Bank 0 holds the loaded kernel and every other bank a pending one. The command register holds one
+    // command, so the two acceptances are at least two edges apart.
+    task test_pend_choice();
+      int taken_before;
+      int taken_after;
+      define_kernel(140, 2, 1, 0);
+      define_kernel(141, 16, 1, 0);
+      for (int b = 1; b < banks; b++)
+        define_kernel(141 + b, 2, 1, 0);
+      taken_before = 0;
+      taken_after = 0;
+      for (int spacing = -5; spacing <= 12 && !finished; spacing++) begin
+        bit hit;
+        if (spacing > -2 && spacing < 2)
+          continue;
+        pend_choice_case(spacing, hit);
+        if (hit)
+          taken_before++;
+        else
+          taken_after++;
+      end
+      $display("pend_choice: prefetch taken before the choice at %0d spacings, after it at %0d", taken_before,
+               taken_after);
+      scenario(taken_before > 0 && taken_after > 0, "prefetch sweep does not reach across the bank choice");
+    endtask
+
+    // Every bank empties on a commit of the kernel it holds
+    task empty_banks();
+      logic [31:0] data;
+      for (int b = 0; b < banks; b++) begin
+        apb_read(12'(12'h810 + 4 * b), data);
+        if (data[10:8] != 3'(TAG_EMPTY))
+          write_descriptor(int'(data[7:0]), kernel_descriptor[data[7:0]]);
+      end
+      tick(200);
+    endtask
+
+    // spacing is the prefetch's acceptance edge less the start's
+    task pend_choice_case(int spacing, output bit hit);
+      logic [31:0] data;
+      longint first;
+      longint limit;
+      int found;
+      string where;
+      where = $sformatf(" (prefetch %0d edges after the start)", spacing);
+      clear_array();
+      wait_quiet();
+      empty_banks();
+
+      // kernel 140 loaded in bank 0, 142 and 143 pending in the banks above
+      plan_exit(0, 0);
+      start(140);
+      wait_done();
+      for (int b = 1; b < banks; b++) begin
+        prefetch(141 + b);
+        wait_tag(b, TAG_PENDING, 141 + b);
+      end
+      expect_tag(0, TAG_LOADED, 140);
+
+      // start of 141, which misses, and the prefetch of 140
+      plan_exit(3, 2);
+      if (spacing < 0) begin
+        command(OP_PREFETCH, 140);
+        first = model.last_accept_edge;
+        while (model.now + 1 < first - spacing - 1)
+          tick();
+        start(141);
+        scenario(model.last_accept_edge == first - spacing, {"start not accepted on time", where});
+        hit = 1;
+      end else begin
+        start(141);
+        first = model.last_accept_edge;
+        while (model.now + 1 < first + spacing - 1)
+          tick();
+        command(OP_PREFETCH, 140);
+        scenario(model.last_accept_edge == first + spacing, {"prefetch not accepted on time", where});
+        // A prefetch that finds 140 resident is taken at once, one that misses waits behind the start
+        tick();
+        hit = vif.vliw_cmd_ready === 1'b1;
+      end
+
+      // the bank that 141 loads into
+      found = -1;
+      limit = model.now + 2000;
+      while (found < 0 && model.now < limit && !finished)
+        for (int b = 0; b < banks && found < 0; b++) begin
+          apb_read(12'(12'h810 + 4 * b), data);
+          if (data[7:0] == 8'd141 && !data[11] && (data[10:8] == 3'(TAG_LOADING) || data[10:8] == 3'(TAG_RUNNING)))
+            found = b;
+        end
+      scenario(found == 0, $sformatf("kernel 141 loaded into bank %0d, expected bank 0%s", found, where));
+      wait_done();
+      wait_quiet();
+
+      // 141 stays in bank 0 where the prefetch came first, else the prefetch loads 140 into it once 141 ends
+      apb_read(12'h810, data);
+      if (hit)
+        scenario(data[10:8] == 3'(TAG_LOADED) && data[7:0] == 8'd141,
+                 $sformatf("TAG_0 is %h, expected kernel 141 loaded%s", data, where));
+      else
+        scenario(data[10:8] == 3'(TAG_PENDING) && data[7:0] == 8'd140,
+                 $sformatf("TAG_0 is %h, expected kernel 140 pending%s", data, where));
+      for (int b = 1; b < banks; b++) begin
+        apb_read(12'(12'h810 + 4 * b), data);
+        scenario(data[10:8] == 3'(TAG_PENDING) && data[7:0] == 8'(141 + b),
+                 $sformatf("TAG_%0d is %h, expected kernel %0d pending%s", b, data, 141 + b, where));
+      end
+    endtask
+
     // AXI errors on the first, a middle and the last burst, for starts and prefetches
     task test_axi_error();
       logic [31:0] data;
@@ -2480,6 +2590,7 @@ package helm_bench_pkg;
           "exits":        test_exits();
           "abort":        test_abort();
           "prefetch":     test_prefetch();
+          "pend_choice":  test_pend_choice();
           "axi_error":    test_axi_error();
           "backpressure": test_backpressure();
           "rewrite":      test_rewrite();
