@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=exit_lost"
+      "+test=exit_lost,status_handover"
     ]
   },
   "spec": "doc/interface.rst",

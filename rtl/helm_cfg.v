@@ -339,6 +339,10 @@ module helm_cfg (
     wire        core_ack;
     wire [31:0] core_rdata;
 
+    // A start's load counts as waiting to begin in the cycle in which it is handed over, because the loader's
+    // idle flag only falls at the next edge. A prefetch handed over is still in the command register then.
+    wire loader_busy = !load_idle || load_submit_start;
+
     helm_apb_side u_apb (
         .apb_clk      (apb_clk),
         .apb_rst_n    (apb_rst_q),
@@ -379,7 +383,7 @@ module helm_cfg (
         .table_rdata    (desc_data),
         .commit         (commit),
         .kernel_running (kernel_running),
-        .loader_busy    (!load_idle),
+        .loader_busy    (loader_busy),
         .command_full   (command_full),
         .tag_kernel     (tag_kernel),
         .tag_state      (tag_state),

@@ -14,6 +14,12 @@ package helm_bench_pkg;
   localparam int FLIGHT_RESETS[3] = '{16, 33, 64};
   localparam int MEDIUM_RESETS[6] = '{10, 12, 14, 17, 20, 24};
 
+  // Sweep of test status_handover: delays of 0 to HANDOVER_SPAN-1 cycles, repeated until every offset
+  // around the handover has HANDOVER_HITS reads, in at most HANDOVER_TRIALS trials per case
+  localparam int HANDOVER_SPAN = 64;
+  localparam int HANDOVER_HITS = 2;
+  localparam int HANDOVER_TRIALS = 640;
+
   class helm_bench;
     virtual helm_bench_if vif;
     helm_model  model;
@@ -77,6 +83,11 @@ package helm_bench_pkg;
     int          apb_cycles;
     int          kernel_version[256];
     logic [63:0] kernel_descriptor[256];
+
+    // STATUS reads of test status_handover
+    bit          status_reading;
+    longint      status_edges[$];
+    logic [31:0] status_reads[$];
 
     function new(virtual helm_bench_if bus, helm_model reference, int seed_value, int bank_count, string name);
       vif = bus;
@@ -2443,6 +2454,175 @@ package helm_bench_pkg;
       scenario(data[3], "ERROR[3] after a core reset and a new exit lost");
     endtask
 
+    // STATUS reads, back to back, each kept with the edge at which the core takes its data
+    task read_status_loop();
+      logic [31:0] data;
+      while (status_reading) begin
+        apb_read(12'h804, data);
+        scenario(apb_cycles == CORE_ACCESS_CYCLES,
+                 $sformatf("STATUS read took %0d access cycles, expected %0d", apb_cycles, CORE_ACCESS_CYCLES));
+        status_edges.push_back(setup_end_now + CORE_ACCESS_EDGES);
+        status_reads.push_back(data);
+      end
+    endtask
+
+    // Checks the reads whose data the core took at edges first to last against one value, and counts
+    // those that fell at each offset from the edge target
+    task expect_status(longint first, longint last, logic [31:0] value, longint target, ref int hits[int],
+                       input string where);
+      foreach (status_edges[i]) begin
+        if (status_edges[i] < first || status_edges[i] > last)
+          continue;
+        if (hits.exists(int'(status_edges[i] - target)))
+          hits[int'(status_edges[i] - target)]++;
+        scenario(status_reads[i] === value,
+                 $sformatf("STATUS reads %h with its data taken at edge %0d, %0d from %s, expected %h",
+                           status_reads[i], status_edges[i], status_edges[i] - target, where, value));
+      end
+    endtask
+
+    function string hit_list(int hits[int]);
+      string text;
+      text = "";
+      for (int offset = -8; offset <= 8; offset++)
+        if (hits.exists(offset))
+          text = {text, $sformatf(" %0d:%0d", offset, hits[offset])};
+      return text;
+    endfunction
+
+    function bit every_offset(int hits[int]);
+      foreach (hits[offset])
+        if (hits[offset] < HANDOVER_HITS)
+          return 0;
+      return 1;
+    endfunction
+
+    // STATUS[1] through the cycle in which a waiting start's load is handed to the loader. The reads run
+    // back to back, about 57 core cycles apart, while the scenario is moved one core cycle at a time
+    // against them. The phase of the two clocks shifts from one trial to the next, so the sweep goes on
+    // until reads have taken their data at every offset around the handover.
+    task test_status_handover();
+      int kernel_a;
+      int kernel_k;
+      int kernel_p;
+      int done_hits[int];
+      int drain_hits[int];
+      int free_hits[int];
+      int errors;
+      int trials[3];
+      // Room for three full sweeps of about 500 cycles a trial, so a sweep that misses an offset says so
+      vif.watchdog_cycles += 1000000;
+      trials = '{0, 0, 0};
+      kernel_a = 130;
+      kernel_k = 131;
+      kernel_p = 132;
+      for (int offset = -2; offset <= 3; offset++)
+        done_hits[offset] = 0;
+      for (int offset = -6; offset <= -1; offset++) begin
+        drain_hits[offset] = 0;
+        free_hits[offset] = 0;
+      end
+      define_kernel(kernel_a, 1, 1, 0);
+
+      // A runs and K, not resident, waits behind it in the command register. The done pulse of A is in
+      // the cycle that ends at edge N, K is taken at N and its load is handed over in the cycle after.
+      for (int trial = 0; trial < HANDOVER_TRIALS && !finished && !every_offset(done_hits); trial++) begin
+        int delay;
+        longint done_edge;
+        delay = trial % HANDOVER_SPAN;
+        trials[0]++;
+        plan_exit(0, 30);
+        if (model.resident_bank(kernel_a) < 0) begin
+          start(kernel_a);
+          wait_done();
+        end
+        define_kernel(kernel_k, 2, 1, 0);
+        wait_quiet();
+        status_edges.delete();
+        status_reads.delete();
+        status_reading = 1;
+        @(posedge vif.apb_clk);
+        #(DRIVE);
+        fork
+          read_status_loop();
+          begin
+            tick(delay);
+            start(kernel_a);
+            start(kernel_k);
+            wait_next_done();
+            done_edge = model.last_done_seen_cycle;
+            wait_done();
+            status_reading = 0;
+          end
+        join
+        expect_status(done_edge - 2, done_edge, 32'h5, done_edge, done_hits, "the done pulse of A");
+        expect_status(done_edge + 1, done_edge + 30, 32'h3, done_edge, done_hits, "the done pulse of A");
+      end
+
+      // K waits behind a prefetch of P. With an AXI error in P's first burst, K's load is handed over
+      // after the drain, and without one, after P completes. The offsets count from the edge that ends
+      // the first cycle in which K's first address is presented, four edges after the handover cycle ends.
+      for (int error = 1; error >= 0; error--) begin
+        for (int trial = 0; trial < HANDOVER_TRIALS && !finished && !every_offset(error ? drain_hits : free_hits);
+             trial++) begin
+          int delay;
+          longint accepted;
+          longint first_address;
+          delay = trial % HANDOVER_SPAN;
+          trials[error ? 1 : 2]++;
+          plan_exit(0, 30);
+          define_kernel(kernel_p, 8, 2, 1);
+          define_kernel(kernel_k, 2, 1, 0);
+          wait_quiet();
+          errors = vif.errors_injected;
+          if (error)
+            arm_error(kernel_p, 0, 4, 1);
+          status_edges.delete();
+          status_reads.delete();
+          status_reading = 1;
+          first_address = -1;
+          @(posedge vif.apb_clk);
+          #(DRIVE);
+          fork
+            read_status_loop();
+            begin
+              tick(delay);
+              command(OP_PREFETCH, kernel_p);
+              start(kernel_k);
+              accepted = model.now;
+              wait_done();
+              status_reading = 0;
+            end
+            while (status_reading) begin
+              tick();
+              if (first_address < 0 && model.pins.arvalid === 1'b1 && model.pins.araddr == burst_address(kernel_k, 0))
+                first_address = model.now;
+            end
+          join
+          scenario(first_address > accepted, "K sends its first address after its start");
+          scenario(vif.errors_injected == errors + error, "error injected in the load of P");
+          if (error) begin
+            expect_status(accepted + 2, first_address + 20, 32'h3, first_address, drain_hits,
+                          "K's first address after a drain");
+            apb_write(12'h808, 32'h1);
+          end else begin
+            expect_status(accepted + 2, first_address + 20, 32'h3, first_address, free_hits,
+                          "K's first address after a load");
+          end
+        end
+      end
+
+      $display("status_handover: %0d trials, reads per offset from the done pulse:%s", trials[0], hit_list(done_hits));
+      $display("status_handover: %0d trials, reads per offset from K's first address after a drain:%s", trials[1],
+               hit_list(drain_hits));
+      $display("status_handover: %0d trials, reads per offset from K's first address after a load:%s", trials[2],
+               hit_list(free_hits));
+      scenario(every_offset(done_hits), "STATUS reads missed an offset from the done pulse");
+      scenario(every_offset(drain_hits), "STATUS reads missed an offset from the first address after a drain");
+      scenario(every_offset(free_hits), "STATUS reads missed an offset from the first address after a load");
+      clear_array();
+    endtask
+
     task finish_run();
       finished = 1;
       if (model.errors == 0) begin
@@ -2489,6 +2669,7 @@ package helm_bench_pkg;
           "workload":     test_workload();
           "random":       test_random();
           "exit_lost":    test_exit_lost();
+          "status_handover": test_status_handover();
           default:        model.fail($sformatf("unknown test %s", tests[i]));
         endcase
       end
