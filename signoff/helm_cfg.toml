@@ -203,4 +203,6 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/pend_mark_gap.patch"
+
+patch = "tests/faults/status_handover.patch"
 fails = "bench"
