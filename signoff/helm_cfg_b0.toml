@@ -227,6 +227,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/pend_mark_gap.patch"
+fails = "bench"
 
+[[fault]]
 patch = "tests/faults/status_handover.patch"
 fails = "bench"
