@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=rewrite",
       "+test=apb",
-      "+test=reset_ready,resets",
+      "+test=reset_ready,reset_read,resets",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -45,8 +45,8 @@ package helm_model_pkg;
   // PEND ends an access with PSLVERR at the 5th edge at which it sees the core in reset
   localparam int PEND_DOWN_EDGES = 5;
 
-  // The core registers clear their read data and acknowledge at the third clk edge after rst_n falls
-  localparam int CORE_CLEAR_EDGES = 2;
+  // The core registers enter reset at the third clk edge after rst_n falls
+  localparam int CORE_RESET_EDGES = 2;
 
   // ERROR[3] is checked edge by edge on its own, not in the register's window
   localparam logic [31:0] EXIT_LOST = 32'h8;
@@ -491,7 +491,7 @@ package helm_model_pkg;
     longint last_ack_edge;
     bit     last_error_due;
     int     last_error_run;
-    bit     last_read_cleared;
+    bit     last_read_after_reset;
 
     // Load/store pass-through
     logic [1023:0] ldst_ring[4];
@@ -563,7 +563,7 @@ package helm_model_pkg;
         core_regs_up[i] = 0;
       last_error_due = 0;
       last_error_run = 0;
-      last_read_cleared = 0;
+      last_read_after_reset = 0;
       last_setup_edge = -1;
       last_down_edge = -1;
       last_withdrawn = 0;
@@ -2341,7 +2341,7 @@ package helm_model_pkg;
       last_error_run = 0;
       for (longint e = end_edge; e >= setup_edge && apb_saw_down(e); e--)
         last_error_run++;
-      last_read_cleared = 0;
+      last_read_after_reset = 0;
       last_ack_edge = (error === 1'b0 && error_edge < 0 && !waiting) ? end_edge : -100;
 
       if (error === 1'b1 && error_edge == end_edge) begin
@@ -2379,15 +2379,11 @@ package helm_model_pkg;
         return 0;
       end
 
-      // A read answered just before the APB side saw a reset returns 0 once the reset has cleared the core's
-      // read data, which happens before the APB side takes it
+      // A read answered just before the APB side saw a reset returns what the core read before the reset,
+      // which keeps the read data. The registers' histories start again at the reset, so the bench checks
+      // the value.
       if (down < 0 && reset_during(t0, t1)) begin
-        if (!write && reset_fall + CORE_CLEAR_EDGES <= apb_now_at[end_edge % HISTORY]) begin
-          last_read_cleared = 1;
-          if (rdata !== 32'h0)
-            fail($sformatf("%s reads %h after the core reset cleared its read data, expected 0", access, rdata));
-          return 0;
-        end
+        last_read_after_reset = !write && reset_fall + CORE_RESET_EDGES <= apb_now_at[end_edge % HISTORY];
         if (write && kind == 1)
           commit_either(index);
         return 0;

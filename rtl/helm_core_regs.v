@@ -1,7 +1,9 @@
 // Core registers.
 // A request seen through its synchronizer captures the address and data held on the APB side, the access
 // is made (descriptor accesses wait for the table port), and the acknowledge is held until the request
-// falls. After a core reset the request must be seen low once before another is taken.
+// falls. After a core reset the request must be seen low once before another is taken. The read data is
+// written only where an access is answered and is kept through a core reset, so that it stays still while
+// the APB side may be taking it.
 `include "helm_config.vh"
 
 module helm_core_regs (
@@ -149,7 +151,6 @@ module helm_core_regs (
         if (!rst_n) begin
             state <= WAIT_LOW;
             core_ack <= 1'b0;
-            core_rdata <= 32'd0;
             address <= 10'd0;
             write <= 1'b0;
             wdata <= 32'd0;
@@ -175,19 +176,16 @@ module helm_core_regs (
                     if (!is_desc) begin
                         state <= ACK;
                         core_ack <= 1'b1;
-                        core_rdata <= register_value;
                         if (write && address == 10'h200) begin
                             axi_id <= wdata[3:0];
                         end
                     end else if (desc_ignored) begin
                         state <= ACK;
                         core_ack <= 1'b1;
-                        core_rdata <= 32'd0;
                     end else if (table_grant) begin
                         if (write) begin
                             state <= ACK;
                             core_ack <= 1'b1;
-                            core_rdata <= 32'd0;
                         end else begin
                             state <= READ;
                         end
@@ -196,7 +194,6 @@ module helm_core_regs (
                 READ: begin
                     state <= ACK;
                     core_ack <= 1'b1;
-                    core_rdata <= is_high ? table_rdata[63:32] : table_rdata[31:0];
                 end
                 default: begin
                     if (!request_seen) begin
@@ -205,6 +202,19 @@ module helm_core_regs (
                     end
                 end
             endcase
+        end
+    end
+
+    // Read data, kept through a core reset
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (access_register) begin
+                core_rdata <= register_value;
+            end else if (state == ACCESS && (desc_ignored || (table_grant && write))) begin
+                core_rdata <= 32'd0;
+            end else if (state == READ) begin
+                core_rdata <= is_high ? table_rdata[63:32] : table_rdata[31:0];
+            end
         end
     end
 

@@ -130,7 +130,7 @@ reason = "held from before the request rises until the acknowledge is seen; the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "written before the acknowledge rises and held until the request falls; the APB side samples it when the synchronized acknowledge rises"
+reason = "written before the acknowledge rises and held, through a core reset as well, until the next access is answered; the APB side samples it when the synchronized acknowledge rises"
 
 # ERROR[3] mutants, each caught by the bench
 [[fault]]
@@ -223,4 +223,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/r26_pend_count_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rdata_core_reset.patch"
 fails = "bench"

@@ -14,6 +14,10 @@ package helm_bench_pkg;
   localparam int FLIGHT_RESETS[3] = '{16, 33, 64};
   localparam int MEDIUM_RESETS[6] = '{10, 12, 14, 17, 20, 24};
 
+  // Core resets of test reset_read fall at 0.25 ns steps over the four access cycles of a CTRL read
+  localparam int READ_RESET_STEPS = 160;
+  localparam real READ_RESET_STEP = 0.25;
+
   class helm_bench;
     virtual helm_bench_if vif;
     helm_model  model;
@@ -68,9 +72,16 @@ package helm_bench_pkg;
     int          edge_waited[8];
     int          flight_errors;
     int          flight_early_reads;
-    int          flight_cleared_reads;
+    int          flight_late_reads;
     int          medium_errors;
     int          medium_short_errors;
+
+    // Counts of test reset_read
+    int          read_cases;
+    int          read_failed;
+    int          read_answered;
+    int          read_answered_late;
+    int          read_made_again;
 
     int          starts_issued;
     int          apb_out_edges;
@@ -1653,20 +1664,105 @@ package helm_bench_pkg;
       failed_before = ready_failed;
       flight_errors = 0;
       flight_early_reads = 0;
-      flight_cleared_reads = 0;
+      flight_late_reads = 0;
       for (int offset = 0; offset < 3 * RESET_PHASES && !finished; offset++)
         for (int i = 0; i < $size(FLIGHT_RESETS); i++)
           for (int write = 0; write < 2; write++)
             flight_case(FLIGHT_RESETS[i], offset, write);
       $display("reset_ready: %0d cases with an access in flight, %0d failed, %0d ended with PSLVERR",
                ready_cases - cases_before, ready_failed - failed_before, flight_errors);
-      $display("reset_ready: %0d reads answered before the APB side saw the reset, %0d of them after the reset had cleared the core's read data, which must read 0",
-               flight_early_reads, flight_cleared_reads);
+      $display("reset_ready: %0d reads answered before the APB side saw the reset, %0d of them after the reset had reached the core registers, which must read the value from before it",
+               flight_early_reads, flight_late_reads);
 
       model.error_limit = stop_limit;
       current_case = "";
       $display("reset_ready: vliw_cmd_ready rose at clk edge %0d to %0d after rst_n rose", ready_rise_low, ready_rise_high);
       scenario(ready_failed == 0, $sformatf("reset_ready: %0d of %0d cases failed", ready_failed, ready_cases));
+    endtask
+
+    // A CTRL read cut by a core reset of one to three cycles, with rst_n falling anywhere in its four access
+    // cycles. A read that completes before the APB side could raise its request again returns the value
+    // written before the reset, any later one CTRL's value after the reset, and none ends with PSLVERR.
+    task test_reset_read();
+      int stop_limit;
+
+      // The sweep takes some 65,000 clk cycles
+      vif.watchdog_cycles += 100000;
+      stop_limit = model.error_limit;
+      model.error_limit = 32'h7fff_ffff;
+
+      // The counts are not cleared here, since the simulator then printed them as 0 after the loop. They
+      // start at 0 with the object.
+      for (int length = 1; length <= 3 && !finished; length++)
+        for (int step = 0; step < READ_RESET_STEPS && !finished; step++)
+          read_reset_case(length, step);
+      $display("reset_read: %0d cases, %0d failed, %0d completed before the APB side could make them again (%0d of them after the core reset had reached the core registers), %0d made again",
+               read_cases, read_failed, read_answered, read_answered_late, read_made_again);
+      model.error_limit = stop_limit;
+      current_case = "";
+      scenario(read_failed == 0, $sformatf("reset_read: %0d of %0d cases failed", read_failed, read_cases));
+    endtask
+
+    task read_reset_case(int length, int step);
+      logic [31:0] written;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic        error;
+      longint      rise_edge;
+      longint      end_edge;
+      real         delay;
+      bit          answered;
+      int          errors_before;
+      string       name;
+      string       problem;
+      written = 32'(1 + (length * 7 + step) % 15);
+      delay = READ_RESET_STEP * (step + 1) - DRIVE / 2;
+      name = $sformatf("CTRL read of %h, %0d-cycle reset at %.2f ns after its setup edge", written, length,
+                       delay);
+      apb_write(12'h800, written);
+      current_case = {", in reset_read case ", name};
+      errors_before = model.errors;
+      read_cases++;
+      problem = "";
+
+      // rst_n falls from the setup edge on, through the fourth access cycle
+      @(posedge vif.apb_clk);
+      #(DRIVE);
+      fork
+        apb_access(0, 12'h800, 0, data, error, 1);
+        begin
+          #(10.0 - DRIVE + delay);
+          vif.rst_n = 0;
+          repeat (length) @(posedge vif.clk);
+          #(DRIVE);
+          vif.rst_n = 1;
+          rise_edge = model.apb_edge_count;
+        end
+      join
+
+      // The APB side raises a request again at the 5th apb_clk edge after rst_n rises at the earliest
+      end_edge = model.last_setup_edge + apb_cycles;
+      answered = end_edge < rise_edge + 5;
+      expected = answered ? written : 32'h0;
+      if (answered) begin
+        read_answered++;
+        read_answered_late += model.last_read_after_reset;
+      end else begin
+        read_made_again++;
+      end
+      if (error !== 1'b0)
+        problem = {problem, ", PSLVERR"};
+      else if (data !== expected)
+        problem = {problem, $sformatf(", reads %h at apb_clk edge %0d after rst_n rose, expected %h", data,
+                                      end_edge - rise_edge, expected)};
+      while (!model.core_out() && !finished)
+        tick();
+      if (model.errors > errors_before)
+        problem = {problem, $sformatf(", %0d model errors", model.errors - errors_before)};
+      if (problem.len() > 0) begin
+        read_failed++;
+        $display("reset_read FAIL: %s%s", name, problem);
+      end
     endtask
 
     // One core reset of some clk cycles, begun at a point of the apb_clk period
@@ -1987,14 +2083,14 @@ package helm_bench_pkg;
         problem = {problem, $sformatf(", PSLVERR seen at apb_clk edge %0d after rst_n fell, expected %0d",
                                       end_edge - fall_edge, down_edge + 6 - fall_edge)};
 
-      // A read answered before the APB side saw the reset returns the value before it, or 0 where the reset
-      // cleared the core's read data before the APB side took it
+      // A read answered before the APB side saw the reset returns the value before it, also where the
+      // reset had reached the core registers before the APB side took the data
       if (!write && !seen && error === 1'b0) begin
         flight_early_reads++;
-        flight_cleared_reads += model.last_read_cleared;
+        flight_late_reads += model.last_read_after_reset;
       end
       if (!write && !seen)
-        expected = model.last_read_cleared ? 32'h0 : ((address == 12'h800) ? previous : reset_value(address));
+        expected = (address == 12'h800) ? previous : reset_value(address);
       else
         expected = write ? ((seen && !error_due) ? wdata : 32'h0) : reset_value(address);
       case_end(name, write, address, wdata, data, error, error_due, expected, errors_before, problem);
@@ -2486,6 +2582,7 @@ package helm_bench_pkg;
           "apb":          test_apb();
           "resets":       test_resets();
           "reset_ready":  test_reset_ready();
+          "reset_read":   test_reset_read();
           "workload":     test_workload();
           "random":       test_random();
           "exit_lost":    test_exit_lost();
