@@ -67,7 +67,7 @@
       "+test=normal",
       "+test=exits,abort",
       "+test=prefetch",
-      "+test=axi_error",
+      "+test=axi_error,fault_choice",
       "+test=backpressure",
       "+test=rewrite",
       "+test=apb",

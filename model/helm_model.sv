@@ -452,7 +452,19 @@ package helm_model_pkg;
     int          beats_seen;
     int          beat_errors_seen;
     int          stray_beats_seen;
+    longint      last_beat_error_edge;
     int          held_at_error;
+
+    // A bank freed by a kernel end goes to a bankless load at the edge after the tag turns
+    bit          grant_pending;
+    longint      grant_edge;
+    longint      grant_lo;
+    longint      grant_hi;
+
+    // A beat with no burst outstanding after the last beat of a start's load and before its first context.
+    // The tag turns out of sight, so the first context or the done pulse tells which came first.
+    int          stray_job;
+    longint      stray_edge;
 
     // Resets
     int     core_state;
@@ -642,6 +654,8 @@ package helm_model_pkg;
       ready_deadline = NEVER;
       jobs.delete();
       outstanding.delete();
+      grant_pending = 0;
+      stray_job = -1;
       loader_free_lo = -100;
       loader_free_hi = -100;
       previous_arvalid = 0;
@@ -1029,6 +1043,11 @@ package helm_model_pkg;
             run.wraps++;
         end
       end
+      // The waiting start issues context 0 three edges after its tag turns, and cfg_word shows it four later
+      if (stray_job >= 0 && stray_edge < now - 7)
+        fail($sformatf("beat with no burst outstanding at edge %0d, before the tag turned at edge %0d, was ignored",
+                       stray_edge, now - 7));
+      stray_job = -1;
       run_live = 1;
       start_state = START_NONE;
       last_first_display = now;
@@ -1059,7 +1078,18 @@ package helm_model_pkg;
       tags[b].ready_lo = now + 2;
       tags[b].ready_hi = now + 2;
       note($sformatf("kernel %0d ends, done at %0d", run.kernel, done_cycle));
-      assign_bankless(now + 2, done_cycle + 3);
+
+      // The tag turns with the done pulse, and a bankless load can take the bank at the next edge. A
+      // failing beat taken by the edge of the turn leaves it bankless.
+      grant_pending = 1;
+      grant_edge = done_cycle;
+      grant_lo = now + 2;
+      grant_hi = done_cycle + 3;
+    endfunction
+
+    function void grant_freed_bank();
+      grant_pending = 0;
+      assign_bankless(grant_lo, grant_hi);
     endfunction
 
     // Every iteration younger than the exiting one has left the mask
@@ -1138,6 +1168,29 @@ package helm_model_pkg;
         start_state = START_NONE;
       end
       note($sformatf("job %0d failed", jobs[j].id));
+    endfunction
+
+    // The stray beat came before the tag turned: the load failed at that beat, and what its completion set
+    // is taken back
+    function void stray_failed();
+      int j;
+      int b;
+      j = job_slot(stray_job);
+      stray_job = -1;
+      b = jobs[j].bank;
+      jobs[j].state = JOB_FAILED;
+      loads_completed--;
+      loads_failed++;
+      loads_count--;
+      loads_history.change(loads_count, loads_count, 32'hffff_ffff, stray_edge, now + 2);
+      loader_free_lo = stray_edge;
+      loader_free_hi = stray_edge + FAIL_WINDOW;
+      set_tag(b, TAG_FAILED, stray_edge, stray_edge + FAIL_WINDOW);
+      set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, stray_edge, stray_edge + FAIL_WINDOW);
+      expect_done(stray_edge, stray_edge + FAIL_WINDOW, DONE_LOAD_ERROR, jobs[j].kernel, 0);
+      count_kernel(stray_edge, stray_edge + FAIL_WINDOW + 3);
+      start_state = START_NONE;
+      note($sformatf("job %0d failed on the beat with no burst outstanding at edge %0d", jobs[j].id, stray_edge));
     endfunction
 
     // A bank has freed: a prefetch without a bank takes it in prefetch order
@@ -1239,6 +1292,9 @@ package helm_model_pkg;
       int j;
       longint n;
       longint d;
+      // The slot takes the start no earlier than the grant
+      if (grant_pending)
+        grant_freed_bank();
       k = command_kernel;
       n = command_accepted;
       command_full = 0;
@@ -1494,19 +1550,31 @@ package helm_model_pkg;
       if (outstanding.size() == 0) begin
         // A beat with no burst outstanding fails the load that has sent addresses
         j = active_job();
+        if ((j < 0 || jobs[j].sent == 0) && stray_job < 0 && start_state == START_WAIT_FIRST &&
+            job_slot(start_job) >= 0 && jobs[job_slot(start_job)].state == JOB_COMPLETE) begin
+          beat_errors_seen++;
+          stray_beats_seen++;
+          last_beat_error_edge = now;
+          stray_job = start_job;
+          stray_edge = now;
+          return;
+        end
         if (j < 0 || jobs[j].sent == 0) begin
           fail("R beat with no burst outstanding and no load sending");
           return;
         end
         beat_errors_seen++;
         stray_beats_seen++;
+        last_beat_error_edge = now;
         job_fail(j);
         return;
       end
       b = outstanding[0];
       bad = (pins.rresp !== 2'b00) || (pins.rid !== b.id) || (pins.rlast !== (b.beats == 15));
-      if (bad)
+      if (bad) begin
         beat_errors_seen++;
+        last_beat_error_edge = now;
+      end
       outstanding[0].beats++;
       if (outstanding[0].beats == 16) begin
         void'(outstanding.pop_front());
@@ -1604,6 +1672,8 @@ package helm_model_pkg;
       if (pins.done_valid === 1'b1 && previous_done_valid)
         fail("vliw_done_valid high in two adjacent cycles");
       previous_done_valid = (pins.done_valid === 1'b1);
+      if (pins.done_valid === 1'b1 && stray_job >= 0 && start_state == START_WAIT_FIRST && start_job == stray_job)
+        stray_failed();
       if (pins.done_valid === 1'b1) begin
         if (done_queue.size() == 0 || now < done_queue[0].lo) begin
           fail($sformatf("vliw_done_valid with status %0d not expected", pins.done_status));
@@ -1893,6 +1963,8 @@ package helm_model_pkg;
         note("core out of reset");
       end
 
+      if (grant_pending && now >= grant_edge)
+        grant_freed_bank();
       check_ar();
       check_r();
       check_display();

@@ -136,8 +136,9 @@ module helm_loader (
     wire       beat_bad = beat_resp != 2'd0 || beat_id != axi_arid || beat_last != burst_end || !expected;
     wire       beat_fault = beat_valid && beat_bad;
 
-    // Errors and stale commits stop the job one cycle later, from registers, so a bank is never chosen
-    // in the cycle of a stop
+    // Errors and stale commits stop the job one cycle later, from registers. A failing beat already holds
+    // back the addresses, the bank choice and the completion in its own cycle, so a load that has taken a
+    // failing beat neither takes a bank nor turns its tag loaded.
     reg beat_error;
     reg stale;
 
@@ -187,7 +188,7 @@ module helm_loader (
     wire error = running && beat_error;
     wire stop = running && (stale || beat_error || abandoned);
     reg  last_fill;
-    wire complete = last_fill && running && !stop;
+    wire complete = last_fill && running && !stop && !beat_fault;
 
     // Pairing into the FIFO. Entries taken or read in the cycle of a stop only reach the flushed FIFO or
     // the failed or emptied bank, so the stop is kept off these paths.
@@ -222,7 +223,6 @@ module helm_loader (
     wire [8:0]  space_kept = space - {5'd0, handshake, 3'd0};
     wire        room_one = pop ? space_kept >= 9'd7 : space_kept >= 9'd8;
     wire        room_two = pop ? space_kept >= 9'd15 : space_kept >= 9'd16;
-    // A failing beat holds back the next address at once, ahead of the registered stop
     wire        sending = running && !stop && !beat_fault;
     wire        send_after_handshake = sending && bursts_now > 8'd1 && outstanding_now < 3'd3 && room_two;
     wire        send_without_handshake = start_run || (sending && bursts_now != 8'd0 && outstanding_now < 3'd4 && room_one);
@@ -385,7 +385,7 @@ module helm_loader (
     assign desc_kernel = job_kernel;
 
     // Bank choice, from the cycle after the descriptor check until a bank frees
-    assign choose_request = running && !banked && !stale && !beat_error && !abandon_request;
+    assign choose_request = running && !banked && !stale && !beat_error && !beat_fault && !abandon_request;
     assign choose_ii_m1 = ii_m1;
     assign choose_stages_m1 = stages_m1;
     assign choose_exit_stage = exit_stage;

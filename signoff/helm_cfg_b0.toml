@@ -224,3 +224,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r26_pend_count_cleared.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/choice_after_fault.patch"
+fails = "bench"

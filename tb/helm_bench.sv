@@ -1018,6 +1018,189 @@ package helm_bench_pkg;
       exit_noise = 0;
     endtask
 
+    // Kernel 40 runs in bank 0 with every other bank pending, and the bankless prefetch of kernel 41 fails
+    // about delay cycles after the start. Kinds 1 to 3 fail beat 5 of burst 2, kind 0 is a stray beat once the
+    // FIFO is full. The offset is the failing beat's edge less the edge at which bank 0 turns loaded, and a
+    // beat taken by that edge must leave the bank to kernel 40.
+    task choice_trial(int kind, int delay, int fillers[$], output int offset);
+      logic [31:0] data;
+      logic [31:0] tag;
+      int errors;
+      bit kept;
+      errors = model.beat_errors_seen;
+      if (kind != 0)
+        arm_error(41, 2, 5, kind);
+      plan_exit(3, (kind == 0) ? 90 : 40);
+      start(40);
+      if (kind == 0) begin
+        tick(2);
+        command(OP_PREFETCH, 41);
+        tick(delay);
+        vif.stray_beat = 1;
+        tick(2);
+        vif.stray_beat = 0;
+      end else begin
+        tick(delay);
+        command(OP_PREFETCH, 41);
+      end
+      wait_done();
+      clear_array();
+      wait_quiet();
+      offset = int'(model.last_beat_error_edge - (model.last_done_seen_cycle - 1));
+      kept = offset <= 0;
+      scenario(model.beat_errors_seen == errors + 1 && model.last_done_kernel == 40 &&
+               model.last_done_status == DONE_EXIT, $sformatf("kind %0d delay %0d: one failing beat beside kernel 40", kind, delay));
+
+      apb_read(12'h810, tag);
+      scenario(kept ? (tag[10:8] == 3'(TAG_LOADED) && tag[7:0] == 8'd40) : (tag[10:8] == 3'(TAG_FAILED) && tag[7:0] == 8'd41),
+               $sformatf("kind %0d, failing beat at offset %0d from the tag turn: TAG_0 reads %h, expected %s", kind, offset,
+                         tag, kept ? "kernel 40 loaded" : "kernel 41 failed"));
+      foreach (fillers[i])
+        expect_tag(i + 1, TAG_PENDING, fillers[i]);
+      apb_read(12'h808, data);
+      scenario(data[0] && data[15:8] == 8'd41, $sformatf("kind %0d offset %0d: ERROR reads %h", kind, offset, data));
+      apb_write(12'h808, 32'h1);
+
+      // the next start of kernel 40 finds its bank loaded, or loads it again
+      plan_exit(1, 1);
+      start(40);
+      wait_done();
+      scenario(model.last_done_status == DONE_EXIT &&
+               (kept ? model.last_start_latency == 6 : model.last_start_latency > 6),
+               $sformatf("kind %0d offset %0d: next start of kernel 40 has latency %0d", kind, offset,
+                         model.last_start_latency));
+      clear_array();
+      wait_quiet();
+      expect_tag(0, TAG_LOADED, 40);
+    endtask
+
+    // A start of kernel 45 waits for its load, and a beat with no burst outstanding comes delay edges after
+    // the start is taken, between the load's last beat and the first context. Each trial loads anew.
+    task completion_trial(int delay, output longint stray, output longint first, output bit failed);
+      logic [31:0] data;
+      longint taken;
+      int errors;
+      define_kernel(45, 4, 1, 0);
+      errors = model.beat_errors_seen;
+      plan_exit(1, 1);
+      start(45);
+      taken = model.now;
+      if (delay > 0) begin
+        tick(delay);
+        vif.stray_beat = 1;
+        tick(2);
+        vif.stray_beat = 0;
+      end
+      wait_done();
+      clear_array();
+      wait_quiet();
+      stray = (delay > 0) ? model.last_beat_error_edge - taken : -1;
+      first = model.last_first_display - taken;
+      failed = model.last_done_status == DONE_LOAD_ERROR;
+      scenario(model.beat_errors_seen == errors + (delay > 0) && model.last_done_kernel == 45 &&
+               (failed || model.last_done_status == DONE_EXIT), $sformatf("delay %0d: stray beat beside the load of kernel 45", delay));
+      apb_read(12'h810, data);
+      scenario(data[7:0] == 8'd45 && data[10:8] == 3'(failed ? TAG_FAILED : TAG_LOADED),
+               $sformatf("stray beat at edge %0d after the start: TAG_0 reads %h with done status %0d", stray, data,
+                         model.last_done_status));
+      apb_read(12'h808, data);
+      scenario(data[0] == failed && (!failed || data[15:8] == 8'd45),
+               $sformatf("stray beat at edge %0d after the start: ERROR reads %h", stray, data));
+      apb_write(12'h808, 32'h1);
+    endtask
+
+    // A beat with no burst outstanding swept from the last beat of a load to its first context. The load
+    // fails when the beat comes before the tag turns, which the waiting start's first context shows seven
+    // edges later. The memory sends such a beat no earlier than the second edge after the last one.
+    task fault_completion();
+      longint last;
+      longint first;
+      longint stray;
+      int fails;
+      bit failed;
+      completion_trial(0, stray, first, failed);
+      last = model.job_last_beat(45) - (model.last_first_display - first);
+      scenario(first - last > 9, $sformatf("load of kernel 45 ends %0d edges before its first context", first - last));
+      fails = 0;
+      for (longint x = last + 2; x < first; x++) begin
+        longint seen;
+        completion_trial(int'(x - 2), stray, seen, failed);
+        scenario(stray == x, $sformatf("stray beat at edge %0d after the start, planned %0d", stray, x));
+        scenario(failed == (x < first - 7), $sformatf("stray beat at edge %0d after the start, first context at %0d: %s",
+                                                      x, first, failed ? "load failed" : "load completed"));
+        if (!failed)
+          scenario(seen == first, $sformatf("first context at edge %0d after the start, %0d without the stray beat", seen, first));
+        fails += failed;
+      end
+      $display("fault_choice: stray beats at edges %0d to %0d after the start, %0d failed the load, first context at %0d",
+               last + 2, first - 1, fails, first);
+    endtask
+
+    // A failing beat of a bankless prefetch swept edge by edge across the kernel end that frees a bank
+    task test_fault_choice();
+      int fillers[$];
+      int offset;
+      int delay;
+      int trials;
+      int kept;
+      define_kernel(40, 8, 2, 1);
+      define_kernel(41, 20, 2, 1);
+      for (int b = 1; b < banks; b++) begin
+        fillers.push_back(41 + b);
+        define_kernel(41 + b, 4, 1, 0);
+      end
+      apb_write(12'h808, 32'h7);
+
+      // every bank empty, by a commit of each resident kernel's own descriptor
+      for (int b = 0; b < banks; b++)
+        if (model.tag_state(b) != TAG_EMPTY)
+          write_descriptor(model.tag_kernel(b), kernel_descriptor[model.tag_kernel(b)]);
+      wait_quiet();
+      for (int b = 0; b < banks; b++)
+        expect_tag(b, TAG_EMPTY, model.tag_kernel(b));
+
+      // kernel 40 in bank 0, the other banks pending
+      plan_exit(1, 1);
+      start(40);
+      wait_done();
+      clear_array();
+      wait_quiet();
+      foreach (fillers[i]) begin
+        prefetch(fillers[i]);
+        wait_quiet();
+      end
+      expect_tag(0, TAG_LOADED, 40);
+      foreach (fillers[i])
+        expect_tag(i + 1, TAG_PENDING, fillers[i]);
+
+      // The first trial of each kind finds the offset of its delay, and the others step it from -6 to 6
+      trials = 0;
+      kept = 0;
+      for (int kind = 0; kind <= 3; kind++) begin
+        int base_delay;
+        int base_offset;
+        base_delay = (kind == 0) ? 700 : 250;
+        choice_trial(kind, base_delay, fillers, base_offset);
+        trials++;
+        for (int target = -6; target <= 6; target++) begin
+          delay = base_delay + target - base_offset;
+          if (delay < 4) begin
+            model.fail($sformatf("testbench: kind %0d offset %0d needs delay %0d", kind, target, delay));
+            continue;
+          end
+          choice_trial(kind, delay, fillers, offset);
+          scenario(offset == target, $sformatf("kind %0d delay %0d: failing beat at offset %0d, planned %0d", kind,
+                                               delay, offset, target));
+          trials++;
+          if (offset <= 0)
+            kept++;
+        end
+      end
+      $display("fault_choice: %0d trials, bank 0 kept in %0d of the swept ones", trials, kept);
+
+      fault_completion();
+    endtask
+
     // Random arready and beat gaps
     task test_backpressure();
       vif.stall_enable = 1;
@@ -2481,6 +2664,7 @@ package helm_bench_pkg;
           "abort":        test_abort();
           "prefetch":     test_prefetch();
           "axi_error":    test_axi_error();
+          "fault_choice": test_fault_choice();
           "backpressure": test_backpressure();
           "rewrite":      test_rewrite();
           "apb":          test_apb();
