@@ -212,3 +212,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rdata_core_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/choice_after_fault.patch"
+fails = "bench"
