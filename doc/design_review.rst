@@ -367,18 +367,18 @@ simulation (``+test=exits,abort``).
        risen completes normally. Seen in a probe simulation of release 1.1's
        bench, and present in release 1.0's RTL too.
      - minor
-     - Fixed in release 1.3, in metal only: the APB side withdraws a request
+     - Fixed in release 1.3: the APB side withdraws a request
        that a core reset overtakes and raises it again once the core is seen
        up (R27 to R29 give the forms that were dropped). The specification
        states what such an access does, and ``vliw_cmd_ready`` keeps its
        timing.
-     - ``+test=reset_ready`` in the run ``reset_ready,resets`` (accesses in
+     - ``+test=reset_ready`` in the run ``reset_ready,reset_read,resets`` (accesses in
        the first three core cycles after ``vliw_cmd_ready`` rises after
        resets of 1 to 8 cycles at 20 phases, accesses set up at each of the
        first seven ``apb_clk`` edges, second resets, accesses in flight), and
        the fault ``r26_release_rtl`` (release 1.2's APB side), which the
        bench catches with the R26 case's ``apb_pslverr`` in every sign-off
-       run; run P18
+       run; runs P18 (metal-only form) and P19
 
 Review of release 1.3's change
 ------------------------------

@@ -149,9 +149,10 @@ the core, because the core could only learn that the APB side had seen a
 short reset by watching for a low that can come and go while ``clk`` is slow
 or stopped, which would have made the command port depend on clock sequencing
 after tapeout. ``vliw_cmd_ready`` keeps its timing, and no crossing is added.
-The change is five gated next-state bits of the APB side, which fit the spare
-cells beside it, so release 1.3 makes it in metal only (the P18 record names
-the spares).
+The change is five gated next-state bits of the APB side. It was first made
+in metal only from the spare cells beside it (run P18), and release 1.3 lays
+the top out again with it in rtl/, together with the mends of review rows R31
+and R35 to R37.
 
 Every signal that passes between ``clk`` and ``apb_clk``:
 
@@ -479,9 +480,8 @@ hops and grid. Release 1.1's change of function took seven of the top's
 spares (see ECO rounds in eco/). Release 1.2 keeps the same clusters, and the
 top's share rose to 2.31% only because its cell count fell by 6,615 hold
 buffers. That is over the 1 to 2% above, a miss that only a new layout of the
-top could mend. Release 1.3's change took eleven gates from clusters 02 and
-14, the two nearest the APB side, each within 19 um of the register it serves
-(run P18), which leaves 334 spares.
+top could mend. Release 1.3 lays the top out again with the same flow and
+clusters, so its spares are placed afresh and its share stays over 2%.
 
 Floorplan
 ---------
@@ -638,10 +638,15 @@ review row R25's change of the specification. The bench and model of release
 1.1 are locked with it. From release 1.2 on the RTL is frozen with that bit,
 and release 1.1's patch and metal-only ECO stay at release 1.1's commit.
 
-Release 1.3 fixes review row R26 after tapeout. As for release 1.1, the RTL
-of the base (release 1.2's, frozen) stays as it is so that make rebuilds its
-database, and the change is a patch in eco/helm_cfg_r26 with its bench change,
-made in metal only from the top's spare cells.
+Release 1.3 fixes review row R26 after tapeout, and with it review rows R31
+and R35 to R37, four faults of the top's RTL that R26's bench and later
+simulation at the pins found. R26 alone was first made in metal only on
+release 1.2's top (run P18, eco/helm_cfg_r26). The four mends take the
+reset off the 32 read-data registers and change the logic of three more
+units. We did not try them in metal: release 1.3 changes rtl/, tb/ and model/
+after freeze for these review rows and lays the top out again in all layers,
+on release 1.2's floorplan and with its flow and margins. The slice is not
+touched.
 
 B0 needed less than the budgets above allowed for. At 1,017.25 ps the slice
 of run P8 missed setup by only 2.7 ps, all on paths from its input ports,

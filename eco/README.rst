@@ -94,110 +94,36 @@ eco-helm_slice-b0-views`` writes the slow, typical and fast Liberty views and
 the LEF that the top uses at B0. The sign-off configuration is
 signoff/helm_slice_b0.toml, whose [frozen] table holds the result to A0's DEF.
 
-Function change of release 1.3
-------------------------------
+Metal-only change of review row R26
+-----------------------------------
 
-Release 1.3 fixes review row R26 on release 1.2's top: the APB side withdraws
-a request that a core reset overtakes and raises it again once the core is
-seen out of reset, instead of ending the access with the error (see the plan,
-section Clocks and resets). Release 1.2's masks are made, so the change is
-made in metal only, on the routed database of release 1.2's top, from spare
-cells. The RTL, model and bench of release 1.2 stay as they are, so that make
-rebuilds that database from them. The change to each is a patch in
-helm_cfg_r26/, which ``make eco-function`` applies to a copy under
-build/eco/helm_cfg_r26/source. Synthesis of that copy gives the golden
-netlist (``make eco-helm_cfg-synth``), and the sign-off command proves the
-changed layout equal to it and to the patched RTL.
+Review row R26 was first fixed in metal only, on the routed database of
+release 1.2's top, from eleven spare gates (run P18). That change was signed
+off but never released. The top is now laid out again in all layers from
+rtl/, which carries the R26 change with the mends of review rows R31 and R35
+to R37, so the metal-only change is no longer built. Its patches and script
+stay in helm_cfg_r26/, and they run at commit 2dbf4d0, where ``make
+eco-function``, ``make eco-helm_cfg`` and ``make eco-helm_cfg-eco-b0`` build
+it on release 1.2's top and signoff/helm_cfg_r26.toml and
+signoff/helm_cfg_r26_b0.toml sign it off. At this commit the patches no
+longer apply, since rtl/, tb/ and model/ already hold them.
 
 ==============================  ==============================================
 file                            what it is
 ==============================  ==============================================
-helm_cfg_r26/rtl.patch          the RTL change: the APB side's request state,
-                                on ``core_up`` low, goes to ``PEND`` with the
-                                request low and the count cleared
-helm_cfg_r26/bench.patch        the reference model and testbench change,
-                                ``+test=reset_ready``
+helm_cfg_r26/rtl.patch          the RTL change on release 1.2: the APB side's
+                                request state, on ``core_up`` low, goes to
+                                ``PEND`` with the request low and the count
+                                cleared
+helm_cfg_r26/bench.patch        the reference model and testbench change on
+                                release 1.2, ``+test=reset_ready``
 helm_cfg_r26/request_retry.tcl  the metal-only ECO on release 1.2's routed top
 helm_cfg_r26/release-1.2.*      digests of release 1.2's layouts, which the
-                                base must match before the ECO runs
+                                base had to match before the ECO ran
 ==============================  ==============================================
 
-The base is the top that this commit's flow builds from release 1.2's RTL.
-``make eco-helm_cfg-base-check`` compares its DEF, and the slice's DEF and GDS
-at both steppings, with release 1.2's digests (GDS without the files' dates),
-and the ECO depends on that check. The digests were taken from a build of
-release 1.2's sources in a clean clone that reproduced run P17.
-
-The RTL change writes five registers differently in one case (a request out,
-``core_up`` low, outside the APB reset), so the ECO gates their next state
-with that case and leaves the rest of each cone as synthesis built it:
-
-========================  ==============================================
-register                  next state in that case
-========================  ==============================================
-``state[0]``              1 (``PEND`` in place of ``IDLE``)
-``apb_pready``            0 (the access does not end)
-``down_cycles[2:0]``      0 (the count starts again)
-========================  ==============================================
-
-It takes eleven spare gates from the two clusters beside the APB side:
-
-========================  ==============================================
-cells                     function
-========================  ==============================================
-NOR2x1, NAND2x1, INVx1    the case: ``state[1]`` high, ``core_up`` low, the
-                          APB side's reset register high, and its
-                          inverse
-AO22x1                    ``state[0]``: old next state or the case
-AO22x1                    ``apb_pready``: old next state and not the case
-3 x (NAND2x1, INVx1)      ``down_cycles``: old next state and not the case
-========================  ==============================================
-
-``state[1]``, ``request``, ``apb_pslverr`` and ``apb_prdata`` take the same
-values in that case as before, so their logic is not touched. No flop is
-taken. Each spare is taken only if every input is still on its cluster's tie
-nets, and the script checks the base's structure before it changes anything:
-each gated D net has its flop as its only load, each flop is on ``apb_clk``,
-and the QN of ``core_up`` and of the reset register reach an inverter, which
-gives their true levels. The spares' input pins leave the tie nets, and every
-net whose pins changed loses its wires and is routed again: global routing
-incremental, then detailed routing. No cell is added, moved or resized, so the
-base layers are the base's. The record of run P18 lists each spare with its
-place and its distance from the register that it serves, and the nets routed
-again.
-
-``make eco-helm_cfg`` writes the changed top's DEF, GDS and pictures under
-build/eco/helm_cfg_r26, and ``make eco-helm_cfg-eco-b0`` streams its B0
-layout with the B0 slice. Their sign-off configurations are
-signoff/helm_cfg_r26.toml and signoff/helm_cfg_r26_b0.toml, whose [frozen]
-tables hold the result to release 1.2's DEF: base layers, ports, pins, pin
-order, outline and clock tree. The slice's layout is release 1.2's, and its B0
-round runs unchanged.
-
-Releases and their changes
---------------------------
-
-Each release is built from its own commit (release 1.3's figures are
-recorded at e302036, and its release bars have not yet run):
-
-=======  =======  ================================================================
-release  commit   where its function change lives
-=======  =======  ================================================================
-1.0      79051c9  no change: the frozen RTL
-1.1      5dbaa9b  eco/helm_cfg_eco (rtl.patch, bench.patch, exit_lost.tcl),
-                  ``make eco-function eco-helm_cfg-synth eco-helm_cfg``,
-                  signoff/helm_cfg_eco.toml and helm_cfg_eco_b0.toml
-1.2      c0782cd  rtl/ itself (``ERROR[3]``, laid out again in all layers);
-                  the bench and model of release 1.1 in tb/ and model/
-1.3      e302036  eco/helm_cfg_r26 on release 1.2's rtl/, tb/ and model/,
-                  ``make eco-function eco-helm_cfg-synth eco-helm_cfg``,
-                  signoff/helm_cfg_r26.toml and helm_cfg_r26_b0.toml
-=======  =======  ================================================================
-
-Release 1.1 added ``ERROR[3]`` in metal only from six spare gates and a spare
-flop. How that ECO took its spares, and what it cost the exit path, is in that
-commit's copy of this file and in the record of run P15. Release 1.2 moved
-``ERROR[3]`` into the RTL and laid both levels out again, so release 1.1's
-patches and ECO are not part of later flows. Release 1.2's top, as built from
-rtl/, is release 1.3's base, and ``make signoff-base`` signs it off with its
-own configurations (signoff/helm_cfg.toml and helm_cfg_b0.toml).
+The ECO gated the next state of five registers of the APB side with the case
+(a request out, ``core_up`` low, outside the APB reset), took eleven spare
+gates from the two clusters beside the APB side, and routed the 23 nets whose
+pins changed again, with no cell added, moved or resized. The record of run
+P18 lists the spares and the nets.
