@@ -363,8 +363,6 @@ file, under a0/ or b0/                     contents
 ``<level>.sdc``                            fixed at the stepping's
 ``<level>/pin_order.cfg``                  pin order by edge, layer and span
 ``<level>/<level>.scan_chains``            chain order with the inversion at each flop
-``eco/helm_cfg_r26/``                      release 1.3's patches, its metal-only ECO
-                                           script and the digests of its base
 ``eco/``                                   in b0, the slice's round scripts
 =========================================  ==============================================
 
@@ -492,16 +490,17 @@ block flat sees that figure; one that uses the views sees +10.2 ps.
 Release 1.3
 -----------
 
-Release 1.3 fixes review row R26, a fault of every earlier release. After a
-core reset of a few core cycles that fell between two ``apb_clk`` edges, the
-APB side saw the reset only after the core had left it, and an APB access to
-a core register begun right after ``vliw_cmd_ready`` rose could end with
-``apb_pslverr``. From release 1.3 the APB side withdraws a request that a
-core reset overtakes and raises it again once the core is up, so every access
-begun after ``rst_n`` rises completes normally (Helmsmana-CFG interface
-specification, section Resets). Release 1.2's masks are made, so the change is
-made in metal only, from eleven of the top's spare gates (see ECO rounds,
-section Function change of release 1.3).
+Release 1.3 fixes review row R26 and four more faults of the top's RTL
+(review rows R31 and R35 to R37), all present in release 1.2, and lays the top
+out again in all layers on release 1.2's floorplan. After a core reset of a
+few core cycles that fell between two ``apb_clk`` edges, the APB side saw the
+reset only after the core had left it, and an APB access to a core register
+begun right after ``vliw_cmd_ready`` rose could end with ``apb_pslverr``. From
+release 1.3 the APB side withdraws a request that a core reset overtakes and
+raises it again once the core is up, so every access begun after ``rst_n``
+rises completes normally (Helmsmana-CFG interface specification, section
+Resets). The other four mends change what the specification's sections Bank
+tags and loads, Loader and AXI and APB registers now state.
 
 ==========================  =============================================================
 what                        change since release 1.2
@@ -510,10 +509,19 @@ ports, pins, pin order      none, at either level
 ``vliw_cmd_ready``          none: it rises at the 5th core edge after ``rst_n`` rises
 APB accesses after a core   an access whose request a core reset overtakes waits and is
 reset                       made again once the core is up, instead of ending with
-                            ``apb_pslverr``; a write can then take effect twice and a
-                            read returns the second reading, and an access ends with
-                            the error only when the core stays in reset for 5
-                            ``apb_clk`` cycles
+                            ``apb_pslverr``; a write can then take effect twice, and an
+                            access ends with the error only when the core stays in reset
+                            for 5 ``apb_clk`` cycles
+read data across a core     a read that the APB side completes before it sees the reset
+reset                       returns the value read before the reset (release 1.2 could
+                            return that value, 0, or a word caught while changing)
+bank choice                 a loaded bank counts as pending from the edge at which a
+                            prefetch of its kernel is taken, so a start's load no longer
+                            evicts another kernel's pending bank in that cycle
+failing beat                a load takes no bank and does not complete after the edge
+                            at which its failing beat is accepted
+``STATUS[1]``               high also in the cycle in which a waiting start's job is
+                            handed to the loader
 clock condition             for core-register accesses across a core reset, ``clk`` must
                             run from before ``rst_n`` rises with a period of at most 0.14
                             times that of ``apb_clk``, as A0 and B0 do; a slower or
@@ -523,39 +531,36 @@ slice layout                none: release 1.2's DEF and GDS at both steppings
 slice views                 written again with each input check raised by the wire
                             behind its pin; release 1.2's views read ``ldst_in`` hold up
                             to 6.8 ps more kindly than the layout gives
-top layout                  release 1.2's, with eleven spare gates joined to 23 nets
-                            that were routed again; every cell keeps its place
+top layout                  laid out again in all layers on release 1.2's floorplan,
+                            channels, bus hops and grid
 top views                   new: a LEF and Liberty views at SS, TT and FF
 ==========================  =============================================================
 
 A parent takes release 1.3 as the a0 or b0 folder of its hand-off, whole, and
-must not mix its files with release 1.2's: the top's GDS and netlist carry the
-change, and the slice views are new. Software needs no change. It may still
+must not mix its files with release 1.2's: the top's GDS, netlist and views
+are new, and so are the slice views. Software needs no change. It may still
 read ``apb_pslverr`` on an access that a long core reset overtakes, as before.
 
 ===========================  =================  ================  ============
 figure, release 1.3          A0                 B0                run
 ===========================  =================  ================  ============
-top, static drop             1.29% (VDD)        1.32% (VDD)       P18
-top, workload power          219.5 mW           224.0 mW          P18
-top, its own cells' power    7.2 mW             7.5 mW            P18
+top, static drop             1.29% (VDD)        1.31% (VDD)       P19
+top, workload power          219.4 mW           223.8 mW          P19
 ===========================  =================  ================  ============
 
 =======  ========  ===================  ========  =========  ===========
 level    stepping  verdict              setup SS  hold FF    run
 =======  ========  ===================  ========  =========  ===========
-slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P18
-slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P18
-top      A0        SIGNOFF PASS         +96.7 ps  +1.35 ps   P18
-top      B0        SIGNOFF PASS         +76.3 ps  +1.35 ps   P18
-flat     A0        passed               +95.9 ps  +4.5 ps    P18
-flat     B0        passed               +75.5 ps  +4.5 ps    P18
+slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P19
+slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P19
+top      A0        SIGNOFF PASS         +90.4 ps  +2.4 ps    P19
+top      B0        SIGNOFF PASS         +54.2 ps  +2.4 ps    P19
+flat     A0        passed               +89.6 ps  +4.2 ps    P19
+flat     B0        passed               +51.6 ps  +4.2 ps    P19
 =======  ========  ===================  ========  =========  ===========
 
-The top's hold reads +1.35 ps through the new slice views where release 1.2's
-views gave +10.2 ps: the ends at the slices' ``ldst_in`` pins now read as the
-layout gives them, a little on the pessimistic side where the top drives a pin
-harder than the port budgets' driver. Flat timing, the same as release 1.2's,
-is the figure to trust for those ends. Release 1.3 is signed off but not yet
-released: its release bars have not run.
-
+The top's hold reads +2.4 ps through the slice views, at the slices'
+``ldst_in`` pins, a little on the pessimistic side where the top drives a pin
+harder than the port budgets' driver. Flat timing is the figure to trust for
+those ends. Release 1.3 is signed off but not yet released: its release bars
+have not run.

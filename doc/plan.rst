@@ -480,8 +480,9 @@ hops and grid. Release 1.1's change of function took seven of the top's
 spares (see ECO rounds in eco/). Release 1.2 keeps the same clusters, and the
 top's share rose to 2.31% only because its cell count fell by 6,615 hold
 buffers. That is over the 1 to 2% above, a miss that only a new layout of the
-top could mend. Release 1.3 lays the top out again with the same flow and
-clusters, so its spares are placed afresh and its share stays over 2%.
+top could mend. Release 1.3 lays the top out again with the same flow, whose
+spare step then placed 16 clusters, 240 cells or 1.63% of the top's cells,
+with every register within 14.1 um of one (run P19).
 
 Floorplan
 ---------

@@ -69,4 +69,9 @@ P18        helm_cfg    sign-off PASS    +96.7       0          +1.4       0     
 P18 B0     helm_cfg    sign-off PASS    +76.3       0          +1.4       0           0      125,403    p18-release-1.3.rst
 P18 D      helm_cfg    DRC seeds 1-2    -           -          -          -           0      -          p18-release-1.3.rst
 P18 D B0   helm_cfg    DRC seed 1       -           -          -          -           0      -          p18-release-1.3.rst
+P19 T1     helm_cfg    final, trial     +85.5       0          +10.2      0           -      -          p19-release-1.3.rst
+P19        helm_slice  sign-off PASS    +8.2        0          +10.1      0           0      14,355     p19-release-1.3.rst
+P19 B0     helm_slice  sign-off PASS    +6.8        0          +9.4       0           0      14,355     p19-release-1.3.rst
+P19        helm_cfg    sign-off PASS    +90.4       0          +2.4       0           0      125,372    p19-release-1.3.rst
+P19 B0     helm_cfg    sign-off PASS    +54.2       0          +2.4       0           0      125,372    p19-release-1.3.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
