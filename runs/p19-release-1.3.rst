@@ -197,11 +197,31 @@ about 6 ps worse. P19's worst hold end is ``ldst_in[124]`` into ``u_slice0``
 at FF (+2.4 ps), and its worst setup end ``axi_arready`` into
 ``u_loader.address[26]`` (+90.4 ps), a port-budget path.
 
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit dc9e96b (the figures committed) with an empty build
+folder then ran ``make signoff SIGNOFF_FLAGS=--record``. It ended with exit 0,
+all four configurations SIGNOFF PASS and every project check passed, and
+left runs/signoff.csv unchanged, so every recorded figure came out the same.
+The routed DEFs of both levels and the B0 top, and the routed picture, are
+the same files byte for byte, and the top's GDS at both steppings has the
+same digest without dates:
+
+::
+
+    layout_digest: helm_cfg.def equal (build/layout/helm_cfg/final.def, 6fb9289f8858084a5a3cb16fe5679e060673cd9983382c02bf9a1b7eaabd8796)
+    layout_digest: helm_cfg.gds equal (build/layout/helm_cfg/final.gds, 7cced33061e9a3657afdec4a7cd97c4866a060271dae6092bf85b5dba0d2e652)
+    layout_digest: helm_cfg_b0.gds equal (build/eco/helm_cfg_b0/final.gds, 79bf3bc28575013fb663be0d8cae7b4609f14ef64ff6d4ba1f1d9f2f52963c2d)
+
+Another clean clone of that commit passed the test command (``.ci/run`` with
+an empty ``HOME``), and ``make handoff HANDOFF_RUN=P19`` in the first build
+wrote 28 files for A0 and 31 for B0.
+
 Not run
 -------
 
 - The release bars (``make release``) and further DRC draws on the new top.
   Only the sign-off runs' own DRC windows were checked on it.
-- A second build of this commit from a clean clone.
-- The four tests at clocks other than A0's, except ``reset_read`` at B0's
-  core period, once, by hand (0 of 480 failed).
+- The four tests at clocks other than the bench's A0 clocks, except
+  ``reset_read`` at B0's core period, once, by hand (0 of 480 failed).
