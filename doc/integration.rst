@@ -562,5 +562,5 @@ flat     B0        passed               +51.6 ps  +4.2 ps    P19
 The top's hold reads +2.4 ps through the slice views, at the slices'
 ``ldst_in`` pins, a little on the pessimistic side where the top drives a pin
 harder than the port budgets' driver. Flat timing is the figure to trust for
-those ends. Release 1.3 is signed off but not yet released: its release bars
-have not run.
+those ends. Release 1.3 is signed off and passes its release bars, but it is
+not yet named a release.

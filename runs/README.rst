@@ -74,4 +74,10 @@ P19        helm_slice  sign-off PASS    +8.2        0          +10.1      0     
 P19 B0     helm_slice  sign-off PASS    +6.8        0          +9.4       0           0      14,355     p19-release-1.3.rst
 P19        helm_cfg    sign-off PASS    +90.4       0          +2.4       0           0      125,372    p19-release-1.3.rst
 P19 B0     helm_cfg    sign-off PASS    +54.2       0          +2.4       0           0      125,372    p19-release-1.3.rst
+P19 R      helm_slice  release PASS     +8.2        0          +10.1      0           0      14,355     p19-release-1.3.rst
+P19 R B0   helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p19-release-1.3.rst
+P19 R      helm_cfg    release PASS     +90.4       0          +2.4       0           0      125,372    p19-release-1.3.rst
+P19 R B0   helm_cfg    release PASS     +54.2       0          +2.4       0           0      125,372    p19-release-1.3.rst
+P19 D      helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p19-release-1.3.rst
+P19 D B0   helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p19-release-1.3.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

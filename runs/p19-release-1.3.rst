@@ -218,10 +218,35 @@ Another clean clone of that commit passed the test command (``.ci/run`` with
 an empty ``HOME``), and ``make handoff HANDOFF_RUN=P19`` in the first build
 wrote 28 files for A0 and 31 for B0.
 
+Release bars and DRC draws
+--------------------------
+
+From that clean build, at checkout 338535b (records only after dc9e96b),
+``make release`` passed the release bars on all four configurations:
+
+::
+
+    SIGNOFF PASS helm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS helm_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS helm_cfg: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS helm_cfg_b0: 32 passed; not applicable: antenna, rebuilt
+
+Seeds 1 to 4 of the DRC check ran on each top configuration in the first
+build, two draws at a time, 26 to 36 minutes each beside the other runs. All
+were clean beyond the stock rule classes (73,944 markers in 16 rules that
+stock blocks break too), and ``scripts/drc_windows.py`` counts the distinct
+windows:
+
+=============  =====================  ================  ==================
+configuration  draws                  distinct windows  release 1.2 (P17)
+=============  =====================  ================  ==================
+helm_cfg       sign-off, seeds 1-4    822 of 1,534      710
+helm_cfg_b0    sign-off, seeds 1-4    822 of 1,534      710
+=============  =====================  ================  ==================
+
 Not run
 -------
 
-- The release bars (``make release``) and further DRC draws on the new top.
-  Only the sign-off runs' own DRC windows were checked on it.
+- DRC on the rest of the top's windows.
 - The four tests at clocks other than the bench's A0 clocks, except
   ``reset_read`` at B0's core period, once, by hand (0 of 480 failed).
