@@ -61,8 +61,8 @@ records in runs/.
        register stages before the slice's SRAM. A start in the next cycle
        reads that SRAM on the same edge and the part is lost.
      - minor
-     - The tag turns loaded only after the last fill write has been written
-       into the slice's SRAM.
+     - The tag turns pending or running only after the last fill write has
+       been written into the slice's SRAM.
      - Slice assertion that a read and a fill write never meet on one SRAM,
        in every run; ``+test=workload`` measures the load time by starting a
        kernel at the earliest cycle that still gives the start latency of 6.

@@ -309,9 +309,12 @@ job over, and the job gets a bank by the same order. A bankless prefetch of
 another kernel is abandoned instead. A prefetch that needs a load while the
 loader holds a bankless prefetch is accepted and dropped, since no bank could
 take it either, which keeps the command register free for the start that will
-free a bank. For up to two edges after a bankless prefetch fails or is
-abandoned, a prefetch that needs a load may still be dropped for it. A prefetch
-that needs a load waits while a start waits for the loader.
+free a bank. The abandon takes effect at the edge after the start is taken, or
+after the loader holds the prefetch without a bank if that comes later; after
+that edge the prefetch presents no new address and drains. For up to two edges
+after a bankless prefetch fails or is abandoned, a prefetch that needs a load
+may still be dropped for it. A prefetch that needs a load waits while a start
+waits for the loader.
 
 A start that misses while the loader is busy with a load that has a bank waits
 for it to end. A start whose kernel a prefetch is loading into a bank waits for
@@ -320,7 +323,7 @@ the kernel before that launch empties the bank, and the start loads again with
 the new descriptor. The bank of a prefetch's load turns pending at the
 end, and the bank of a start's load starts running.
 
-A tag turns loaded (or pending) only after the last fill write of its load has
+A tag turns pending or running only after the last fill write of its load has
 been written into the slices' SRAMs, so the first read of a new kernel never
 meets a write.
 
@@ -486,6 +489,12 @@ edge (a beat, a completion, the end of a
 drain, a tag turning failed)
 prefetch with no bank free                  accepted; it waits in the loader for a bank
 prefetch while such a prefetch waits        accepted and dropped
+a start's abandon of a bankless prefetch,   the abandon wins and ``ERROR`` records nothing;
+and that prefetch's failing beat accepted   a failing beat accepted one edge earlier ends the
+at one edge                                 prefetch failed and is recorded
+a commit of a kernel and the end of its     the commit wins: the tag empties with stale 1, a
+load, at one edge                           start waiting on the load loads again, and
+                                            ``LOADS`` counts the ended load
 exit and nonzero status at one edge         the status wins and the kernel aborts
 ==========================================  ====================================================
 
