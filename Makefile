@@ -55,7 +55,7 @@ SIGNOFF_FLAGS ?=
 layouts:
 	$(MAKE) synth-helm_slice synth-helm_cfg
 	$(MAKE) layout-helm_slice-final
-	$(MAKE) layout-helm_slice-views
+	$(MAKE) layout-helm_slice-views views-helm_slice_a0
 	$(MAKE) layout-helm_cfg-final
 	$(MAKE) layout-helm_cfg-views
 	$(MAKE) eco-helm_slice-b0 eco-helm_slice-b0-views

@@ -7,8 +7,11 @@ export PLATFORM        = asap7
 LEVEL_DIR   := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 COMMON_DIR  := $(abspath $(LEVEL_DIR)/../common)
 
-# The placed slice's views, written next to this level's work folder
-SLICE_VIEWS ?= $(abspath $(WORK_HOME)/../helm_slice/views)
+# The routed slice's hand-off views, whose input checks include the wire
+# behind each pin, so that the top repairs against what sign-off reads; and
+# the slice's GDS
+SLICE_VIEWS ?= $(abspath $(WORK_HOME)/../../views/helm_slice_a0)
+SLICE_GDS   ?= $(abspath $(WORK_HOME)/../helm_slice/final.gds)
 
 # Libraries
 export ASAP7_USE_VT    = RVT LVT
@@ -93,5 +96,5 @@ export ROUTED_HOLD_RECOVER_GUARD = 3
 # Finish. The slices' GDS is merged in; the fakeram views have no layout, so
 # their cells stay empty.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl
-export ADDITIONAL_GDS       = $(abspath $(SLICE_VIEWS)/../final.gds)
+export ADDITIONAL_GDS       = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY      = fakeram.*

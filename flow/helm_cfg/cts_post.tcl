@@ -94,10 +94,24 @@ foreach net [get_nets -of_objects [all_registers -clock core_clk -edge_triggered
 }
 set leaf_drivers [lsort -unique $leaf_drivers]
 
-# Each SRAM takes the net that feeds the leaf buffer nearest its clock pin, so
-# it is clocked one stage ahead of its registers. That stage is part of the
-# SRAMs' 50 ps input hold, and the read data still lands late enough for the
-# next stage.
+# Each SRAM is clocked one stage ahead of its registers, from the net that
+# feeds the leaf buffer nearest its clock pin. That stage is part of the SRAMs'
+# 50 ps input hold, and the read data still lands late enough for the next
+# stage. On that net the SRAM's 25 fF pin and the wire to it gave a slew of
+# about 60 ps at the typical corner, so the SRAM gets a leaf buffer of its own
+# beside its pin, fed one stage further up, which keeps the stage count.
+set sram_buffer BUFx12f_ASAP7_75t_L
+set sram_master [[ord::get_db] findMaster $sram_buffer]
+
+proc clock_input_net { inst } {
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
+      return [$term getNet]
+    }
+  }
+  return {}
+}
+
 foreach entry $::sram_clocks {
   lassign $entry name old_net
   set pin [[$block findInst $name] findITerm clk]
@@ -114,15 +128,47 @@ foreach entry $::sram_clocks {
       set best_distance $distance
     }
   }
-  set feed {}
-  foreach input [$best getITerms] {
-    if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-      set feed [$input getNet]
+  set feed [clock_input_net $best]
+  set upper {}
+  foreach term [$feed getITerms] {
+    if { [$term isOutputSignal] } {
+      set upper [clock_input_net [$term getInst]]
     }
   }
-  $pin connect $feed
-  utl::info FLW 601 "$name clock from [$feed getName], ahead of [$best getName], [expr { $best_distance / $dbu }] um away."
+  if { $upper eq {} } {
+    $pin connect $feed
+    utl::info FLW 601 "$name clock from [$feed getName], ahead of [$best getName], [expr { $best_distance / $dbu }] um away."
+    continue
+  }
+  set buffer_name "clkbuf_sram_[string map {. _} $name]"
+  set buffer [odb::dbInst_create $block $sram_master $buffer_name]
+  set net [odb::dbNet_create $block "clknet_sram_[string map {. _} $name]"]
+  $net setSigType CLOCK
+  # Beside the pin, outside the macro and its halo; the legalizer takes it to
+  # the nearest free site
+  set macro [[$block findInst $name] getBBox]
+  set gap [expr { 3 * $dbu }]
+  if { $x - [$macro xMin] < [$macro xMax] - $x } {
+    set bx [expr { [$macro xMin] - $gap - [$sram_master getWidth] }]
+  } else {
+    set bx [expr { [$macro xMax] + $gap }]
+  }
+  set core [$block getCoreArea]
+  set bx [expr { min(max($bx, [$core xMin]), [$core xMax] - [$sram_master getWidth]) }]
+  set by [expr { min(max($y, [$core yMin]), [$core yMax] - [$sram_master getHeight]) }]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  foreach term [$buffer getITerms] {
+    if { [$term isInputSignal] } {
+      $term connect $upper
+    } elseif { [$term isOutputSignal] } {
+      $term connect $net
+    }
+  }
+  $pin connect $net
+  utl::info FLW 601 "$name clock through $buffer_name from [$upper getName], a stage ahead of [$best getName], [expr { $best_distance / $dbu }] um away."
 }
+estimate_parasitics -placement
 
 # Trunk: core clock nets of a few pins that span more than a channel take a
 # rule of double spacing, and the layout tool's hook holds them to M6 and M7.
