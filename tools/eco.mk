@@ -126,7 +126,7 @@ $(ECO_TOP_B0_RESULTS)/6_final.gds: $(ECO_TOP_B0_RESULTS)/6_final.def $(ECO_B0)/f
 	mkdir -p $(ECO_TOP_B0)/logs/asap7/helm_cfg/base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/helm_cfg/config.mk \
 	  WORK_HOME=$(abspath $(ECO_TOP_B0)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
-	  SLICE_VIEWS=$(abspath $(ECO_B0)/views) do-gds > $(ECO_TOP_B0)/gds.log 2>&1 || (tail -20 $(ECO_TOP_B0)/gds.log; exit 1)
+	  SLICE_VIEWS=$(abspath $(ECO_B0)/views) SLICE_GDS=$(abspath $(ECO_B0)/final.gds) do-gds > $(ECO_TOP_B0)/gds.log 2>&1 || (tail -20 $(ECO_TOP_B0)/gds.log; exit 1)
 
 $(ECO_TOP_B0)/final.def: $(ECO_TOP_B0_RESULTS)/6_final.gds
 	cmp $(ECO_TOP_B0_RESULTS)/6_final.def $(call layout_results,helm_cfg)/6_final.def

@@ -183,14 +183,16 @@ endef
 LAYOUT_LIBS_helm_slice := $(LAYOUT_NLDM)/fakeram7_64x256.lib
 LAYOUT_LEFS_helm_slice := $(LAYOUT_ASAP7)/lef/fakeram7_64x256.lef
 
-LAYOUT_VIEWS_helm_cfg := $(LAYOUT_SLICE_VIEWS)/helm_slice.lef $(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib \
-  $(LAYOUT_SLICE_VIEWS)/helm_slice_fast.lib
+# The top is laid out against the slice's hand-off views (make views-helm_slice_a0)
+LAYOUT_SLICE_HANDOFF := $(BUILD)/views/helm_slice_a0
+LAYOUT_VIEWS_helm_cfg := $(LAYOUT_SLICE_HANDOFF)/helm_slice.lef $(LAYOUT_SLICE_HANDOFF)/helm_slice_slow.lib \
+  $(LAYOUT_SLICE_HANDOFF)/helm_slice_fast.lib
 LAYOUT_LIBS_helm_cfg := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakeram_256x64.lib \
-  $(LAYOUT_SLICE_VIEWS)/helm_slice_slow.lib
+  $(LAYOUT_SLICE_HANDOFF)/helm_slice_slow.lib
 LAYOUT_FAST_LIBS_helm_cfg := $(LAYOUT_NLDM)/fakeram_256x128.lib $(LAYOUT_NLDM)/fakeram_256x64.lib \
-  $(LAYOUT_SLICE_VIEWS)/helm_slice_fast.lib
+  $(LAYOUT_SLICE_HANDOFF)/helm_slice_fast.lib
 LAYOUT_LEFS_helm_cfg := $(LAYOUT_ASAP7)/lef/fakeram_256x128.lef $(LAYOUT_ASAP7)/lef/fakeram_256x64.lef \
-  $(LAYOUT_SLICE_VIEWS)/helm_slice.lef
+  $(LAYOUT_SLICE_HANDOFF)/helm_slice.lef
 
 # Ports keep their buffers, and the top's buses over the slices keep to M6 and
 # M7, in every placement step; the slice keeps its port buffers in the repair
