@@ -138,7 +138,7 @@ module helm_loader (
 
     // Errors and stale commits stop the job one cycle later, from registers. A failing beat already holds
     // back the addresses, the bank choice and the completion in its own cycle, so a load that has taken a
-    // failing beat neither takes a bank nor turns its tag loaded.
+    // failing beat neither takes a bank nor completes.
     reg beat_error;
     reg stale;
 
