@@ -577,7 +577,10 @@ reset to the slices               one cycle to each slice's east-edge reset
                                   flop, then one cycle inside the slice
 SRAM input hold                   50 ps plus derate at every SRAM pin, met by
                                   clocking the SRAMs early rather than by
-                                  thousands of hold buffers
+                                  thousands of hold buffers: in the top each
+                                  SRAM is clocked one stage ahead of its
+                                  registers, by a buffer of its own beside its
+                                  25 fF clock pin
 SLVT                              at most 35% of cells at each level in both
                                   steppings; A0 uses RVT and LVT only and
                                   leaves the SLVT room for B0
@@ -597,7 +600,9 @@ a slice input that runs about 100 um of M5 behind 2 kohm before its first
 cell looks to the driver like 14 fF when it sees about 5 fF, so the views
 raise each input check by what the real wire needs beyond the lumped load,
 driven by the port budgets' driver (``BUFx2`` at 10 ps). A check is never
-lowered, so a view stays safe for a stronger driver.
+lowered, so a view stays safe for a stronger driver. The top is laid out
+against these views of the slice, so its hold repair pads the ``ldst_in`` ends
+to its margin as sign-off and flat timing read them.
 
 The project checks each view against its layout, timed with a ``BUFx2`` at
 20 ps on every input, a 20 ps clock ramp and 10 fF on every output. A view
