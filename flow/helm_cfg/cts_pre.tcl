@@ -35,3 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 600 "[llength $::sram_clocks] SRAM clock pins held off the tree."
+
+# From the tree on, the repairs size and buffer but rebuild no logic: a
+# rebuilt cone after the tree took the buffer of axi_rresp[1] into an AND2,
+# and every port keeps a buffer of its own.
+set ::env(SKIP_PIN_SWAP) 1

@@ -25,3 +25,6 @@ foreach inst [$block getInsts] {
 if { [info exists ::env(LAYOUT_HOLD_TCL)] } {
   source $::env(LAYOUT_HOLD_TCL)
 }
+
+# As after the tree, the repairs rebuild no logic, so every port keeps its buffer
+set ::env(SKIP_PIN_SWAP) 1
