@@ -117,13 +117,14 @@ $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_6_place_rep
 	$(call layout_flow,$(1)) do-cts
 	cp $(call layout_results,$(1))/scan_chains.txt $(LAYOUT_BUILD)/$(1)/$(1).scan_chains
 
-$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl) tools/layout_hold.tcl
+$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard flow/$(1)/global_route_*.tcl) tools/layout_hold.tcl \
+    $(if $(filter helm_cfg,$(1)),tools/layout_grt.tcl)
 	$(call layout_flow,$(1)) do-5_1_grt
 
 LAYOUT_EXTRACT := flow/common/routed_wires.tcl flow/common/extract.tcl
 
 $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb flow/common/detail_route_post.tcl flow/common/input_hold.tcl flow/common/hold_recover.tcl $(LAYOUT_EXTRACT) \
-    tools/layout_hold.tcl
+    tools/layout_hold.tcl tools/layout_ports.tcl
 	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call layout_results,$(1))/6_final.odb: $(call layout_results,$(1))/5_route.odb $(wildcard flow/$(1)/final_report_pre.tcl)
@@ -196,12 +197,13 @@ LAYOUT_LEFS_helm_cfg := $(LAYOUT_ASAP7)/lef/fakeram_256x128.lef $(LAYOUT_ASAP7)/
 
 # Ports keep their buffers, and the top's buses over the slices keep to M6 and
 # M7, in every placement step; the slice keeps its port buffers in the repair
-# after routing too. The top's clock tree step gets the layout tool's own
+# after routing too, and the top in every step after placement. The top's clock tree step gets the layout tool's own
 # settings first (tools/layout_cts.tcl), then the level's script.
 LAYOUT_HOOKS_helm_slice := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_ports.tcl \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/layout_ports.tcl
 LAYOUT_HOOKS_helm_cfg := $(foreach step,GLOBAL_PLACE RESIZE REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL=$(CURDIR)/tools/layout_buses.tcl) \
-  PRE_CTS_TCL=$(CURDIR)/tools/layout_cts.tcl
+  PRE_CTS_TCL=$(CURDIR)/tools/layout_cts.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/layout_grt.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/layout_ports.tcl
 
 $(eval $(call layout_level,helm_slice))
 $(eval $(call layout_level,helm_cfg))
