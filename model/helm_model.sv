@@ -31,6 +31,8 @@ package helm_model_pkg;
   // vliw_cmd_ready may rise one edge late where the reset synchronizer takes one edge more
   localparam int READY_LATE_EDGES = 1;
   localparam int FIRST_ADDRESS_WAIT = 40;
+  // A load whose bank was chosen before its data came turns its tag at the fifth edge after its last beat
+  localparam int TURN_EDGES = 5;
   // A start whose load begins at its take chooses the load's bank in the cycle in which a prefetch
   // accepted this many edges after the take is looked up
   localparam int CHOICE_EDGES = 4;
@@ -394,6 +396,10 @@ package helm_model_pkg;
     logic [63:0] commit_value[256];
     logic [31:0] staging;
 
+    // DESC_HI writes whose commit edge the bench knows, each applied at its edge
+    int          timed_kernel[$];
+    longint      timed_edge[$];
+
     // Core registers
     helm_tag_t    tags[BANKS_MAX];
     helm_timeline tag_history[BANKS_MAX];
@@ -441,6 +447,7 @@ package helm_model_pkg;
     helm_run_t   armed_run;
     longint      first_lo;
     longint      first_hi;
+    bit          wait_issue_reported;
 
     // Bank given to a start's load at its take, the tag it replaced and the acceptance edges of a
     // prefetch that may meet the real choice
@@ -688,6 +695,10 @@ package helm_model_pkg;
       arvalid_rise = -1;
       rready_up = 0;
       out_late_reported = 0;
+      foreach (timed_kernel[i])
+        commit_either(timed_kernel[i]);
+      timed_kernel.delete();
+      timed_edge.delete();
     endfunction
 
     // Helpers on tags
@@ -1317,6 +1328,7 @@ package helm_model_pkg;
       int j;
       longint n;
       longint d;
+      wait_issue_reported = 0;
       // The slot takes the start no earlier than the grant
       if (grant_pending)
         grant_freed_bank();
@@ -1705,6 +1717,11 @@ package helm_model_pkg;
         start_state = START_NONE;
         set_tag(armed_run.bank, TAG_LOADED, now, now);
       end
+      if (pins.cfg_valid !== 4'h0 && !shown.valid && !wait_issue_reported &&
+          (start_state == START_WAIT_LOADER || start_state == START_WAIT_LOAD)) begin
+        fail($sformatf("cfg_valid %b while the start of kernel %0d waits for a load", pins.cfg_valid, start_kernel));
+        wait_issue_reported = 1;
+      end
       if (pins.cfg_valid !== {4{shown.valid}})
         fail($sformatf("cfg_valid %b, expected %b", pins.cfg_valid, {4{shown.valid}}));
       if (pins.array_mode !== (shown.valid || issue_at(now - 5).valid))
@@ -2040,6 +2057,7 @@ package helm_model_pkg;
         note("core out of reset");
       end
 
+      apply_timed_commits();
       if (grant_pending && now >= grant_edge)
         grant_freed_bank();
       check_ar();
@@ -2204,7 +2222,62 @@ package helm_model_pkg;
       commit_apply(d, t0);
     endfunction
 
-    function void commit_apply(int d, longint t0);
+    // A DESC_HI write whose commit edge the bench knows lands at that edge, so its meeting with the end of its
+    // kernel's load is decided exactly
+    function void commit_at(int d, logic [31:0] high, longint commit);
+      commit_value[d] = {high, staging};
+      commit_applied[d] = 0;
+      timed_kernel.push_back(d);
+      timed_edge.push_back(commit);
+    endfunction
+
+    function void apply_timed_commits();
+      int d;
+      while (timed_edge.size() > 0 && timed_edge[0] <= now) begin
+        d = timed_kernel.pop_front();
+        void'(timed_edge.pop_front());
+        commit_applied[d] = 1;
+        commit_apply(d, now, 1);
+      end
+    endfunction
+
+    // A timed commit at or before the edge at which its kernel's load turns the tag wins: the tag empties with
+    // stale 1 and a start waiting on the load loads again. LOADS keeps the load only where the two meet at one
+    // edge, since an earlier commit stops it.
+    function bit commit_before_turn(int b, longint commit);
+      int j;
+      longint turn;
+      j = -1;
+      foreach (jobs[i])
+        if (jobs[i].kernel == tags[b].kernel && jobs[i].bank == b && jobs[i].state == JOB_COMPLETE &&
+            !jobs[i].bankless_data)
+          j = i;
+      if (j < 0)
+        return 0;
+      turn = jobs[j].last_beat + TURN_EDGES;
+      if (commit > turn)
+        return 0;
+      if (commit < turn) begin
+        jobs[j].state = JOB_ABANDONED;
+        loads_abandoned++;
+        loads_completed--;
+        loads_count--;
+        loads_history.change(loads_count, loads_count, 32'hffff_ffff, commit, commit + 2);
+      end
+      tags[b].stale = 1;
+      set_tag(b, TAG_EMPTY, commit, commit + 1);
+      if (start_state == START_WAIT_FIRST && start_job == jobs[j].id) begin
+        start_state = START_WAIT_LOADER;
+        take_lo = commit + 1;
+        take_hi = commit + 4;
+      end
+      note($sformatf("commit at edge %0d, %0d from the tag turn of job %0d", commit, commit - turn, jobs[j].id));
+      return 1;
+    endfunction
+
+    function void commit_apply(int d, longint t0, bit timed = 0);
+      longint latest;
+      latest = timed ? t0 + 4 : t0 + COMMIT_WINDOW;
       descriptor_alt[d] = descriptor[d];
       descriptor[d] = commit_value[d];
       descriptor_known[d] = 1;
@@ -2212,35 +2285,36 @@ package helm_model_pkg;
         choice_replaced.stale = 1;
       for (int b = 0; b < banks; b++)
         if (tags[b].kernel == d && tags[b].state == TAG_EMPTY && !tags[b].stale) begin
-          tag_changed_either(b, t0, t0 + COMMIT_WINDOW);
-        end else if (tags[b].kernel == d && tags[b].state != TAG_EMPTY) begin
+          tag_changed_either(b, t0, latest);
+        end else if (tags[b].kernel == d && tags[b].state != TAG_EMPTY &&
+                     !(timed && commit_before_turn(b, t0))) begin
           if (tags[b].state == TAG_RUNNING) begin
             tags[b].stale = 1;
-            tag_changed(b, t0, t0 + COMMIT_WINDOW);
+            tag_changed(b, t0, latest);
           end else begin
             if (tags[b].state == TAG_LOADING) begin
               int j;
               j = active_job();
               if (j >= 0 && jobs[j].bank == b) begin
-                abandon_job(j, t0 + COMMIT_WINDOW);
+                abandon_job(j, latest);
                 if (start_state == START_WAIT_LOAD && start_job == jobs[j].id) begin
                   start_state = START_WAIT_LOADER;
                   take_lo = t0;
-                  take_hi = t0 + COMMIT_WINDOW;
+                  take_hi = latest;
                 end
               end
             end
             tags[b].stale = 1;
-            set_tag(b, TAG_EMPTY, t0, t0 + COMMIT_WINDOW);
+            set_tag(b, TAG_EMPTY, t0, latest);
           end
         end
       begin
         int j;
         j = active_job();
         if (j >= 0 && jobs[j].bank < 0 && jobs[j].kernel == d)
-          abandon_job(j, t0 + COMMIT_WINDOW);
+          abandon_job(j, latest);
       end
-      assign_bankless(t0, t0 + COMMIT_WINDOW);
+      assign_bankless(t0, latest);
     endfunction
 
     // A write cut by either reset may or may not land
