@@ -343,6 +343,8 @@ package helm_model_pkg;
     longint      grace_until;
     longint      first_address_deadline;
     longint      last_activity;
+    longint      abandon_lo;
+    longint      abandon_hi;
   } helm_job_t;
 
   typedef struct {
@@ -828,6 +830,8 @@ package helm_model_pkg;
       j.grace_until = NEVER;
       j.first_address_deadline = created + FIRST_ADDRESS_WAIT;
       j.last_activity = created;
+      j.abandon_lo = -1;
+      j.abandon_hi = -1;
       jobs.push_back(j);
       while (jobs.size() > 8 && jobs[0].state != JOB_ACTIVE)
         void'(jobs.pop_front());
@@ -857,7 +861,7 @@ package helm_model_pkg;
     function void set_error_bits(logic [31:0] set_mask, logic [31:0] field_mask, logic [31:0] field_value,
                                  longint earliest, longint latest);
       error_value = (error_value & ~field_mask) | field_value | set_mask;
-      error_unsure = error_unsure & ~set_mask;
+      error_unsure = error_unsure & ~set_mask & ~field_mask;
       for (int i = 0; i < 3; i++)
         if (set_mask[i])
           error_set_latest[i] = latest;
@@ -1206,6 +1210,23 @@ package helm_model_pkg;
       note($sformatf("job %0d failed", jobs[j].id));
     endfunction
 
+    // A failing beat of a bankless job that a start abandons, taken before the abandon's edge, ends the job
+    // failed after all. Where that edge is not known, ERROR may or may not record it.
+    function void fail_before_abandon(int j);
+      logic [31:0] previous;
+      previous = error_value;
+      jobs[j].state = JOB_FAILED;
+      jobs[j].abandon_hi = -1;
+      loads_abandoned--;
+      loads_failed++;
+      set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, now, now + FAIL_WINDOW);
+      if (now >= jobs[j].abandon_lo) begin
+        error_unsure = error_unsure | 32'h0000_ff01;
+        error_history.change(error_value, previous, ~error_unsure, now, now + FAIL_WINDOW);
+      end
+      note($sformatf("job %0d failed before its abandon", jobs[j].id));
+    endfunction
+
     // The stray beat came before the tag turned: the load failed at that beat, and what its completion set
     // is taken back
     function void stray_failed();
@@ -1392,9 +1413,13 @@ package helm_model_pkg;
           give_bank(j, b, take_lo, take_hi + 8);
           return;
         end
-        if (jobs[j].bank < 0)
+        if (jobs[j].bank < 0) begin
+          // The abandon takes effect at the edge after the take, or at the edge after the loader holds the
+          // job without a bank (four edges after the job was handed over) if that comes later
           abandon_job(j, take_hi + 2);
-        else begin
+          jobs[j].abandon_lo = later(take_lo, jobs[j].created + 4);
+          jobs[j].abandon_hi = later(take_hi, jobs[j].begin_hi);
+        end else begin
           start_state = START_WAIT_LOADER;
           return;
         end
@@ -1673,6 +1698,8 @@ package helm_model_pkg;
         end
       end
       j = job_slot(b.job);
+      if (bad && j >= 0 && jobs[j].state == JOB_ABANDONED && now < jobs[j].abandon_hi)
+        fail_before_abandon(j);
       if (j < 0 || jobs[j].state != JOB_ACTIVE)
         return;
       jobs[j].last_activity = now;
