@@ -69,7 +69,7 @@
       "+test=prefetch,pend_choice",
       "+test=axi_error,fault_choice",
       "+test=backpressure",
-      "+test=rewrite",
+      "+test=rewrite,commit_end",
       "+test=apb",
       "+test=reset_ready,reset_read,resets",
       "+test=workload",

@@ -240,3 +240,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/choice_after_fault.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_after_turn.patch"
+fails = "bench"

@@ -20,6 +20,14 @@ package helm_bench_pkg;
   localparam int HANDOVER_HITS = 2;
   localparam int HANDOVER_TRIALS = 640;
 
+  // Test commit_end: the kernel whose descriptor is committed, the delay of the trial that finds the offset,
+  // the offsets aimed at, the offsets that must each be reached and the trials that may aim at one
+  localparam int COMMIT_KERNEL = 150;
+  localparam int COMMIT_DELAY = 20;
+  localparam int COMMIT_SPAN = 3;
+  localparam int COMMIT_NEEDED = 2;
+  localparam int COMMIT_ATTEMPTS = 6;
+
   // Core resets of test reset_read fall at 0.25 ns steps over the four access cycles of a CTRL read
   localparam int READ_RESET_STEPS = 160;
   localparam real READ_RESET_STEP = 0.25;
@@ -95,6 +103,10 @@ package helm_bench_pkg;
     int          kernel_version[256];
     logic [63:0] kernel_descriptor[256];
 
+    // DESC_HI writes whose commit edge the model is given, and the last such edge
+    bit          timed_commit;
+    longint      commit_edge;
+
     // STATUS reads of test status_handover
     bit          status_reading;
     longint      status_edges[$];
@@ -128,6 +140,8 @@ package helm_bench_pkg;
         exit_lost_pct = 25;
       lost_low_edge = 0;
       setup_end_now = -1;
+      timed_commit = 0;
+      commit_edge = -1;
       starts_issued = 0;
       current_case = "";
       foreach (kernel_version[k])
@@ -285,11 +299,18 @@ package helm_bench_pkg;
       vif.apb_pwdata = wdata;
       t0 = model.now + 1;
       kind = model.decode(address, index);
-      if (write && kind == 1)
+      if (write && kind == 1 && !timed_commit)
         model.commit_begin(index, wdata, t0);
       @(posedge vif.apb_clk);
       apb_edges.push_back(model.now);
       setup_end_now = model.now;
+
+      // A timed commit lands at the fourth core edge after the request rises. Tests time it only where no
+      // descriptor read of the loader can take the table port in that cycle.
+      if (write && kind == 1 && timed_commit) begin
+        commit_edge = setup_end_now + CORE_ACCESS_EDGES;
+        model.commit_at(index, wdata, commit_edge);
+      end
       #(DRIVE);
       setup_edge = model.apb_edge_count;
       vif.apb_penable = 1;
@@ -1506,6 +1527,201 @@ package helm_bench_pkg;
       wait_done();
       scenario(model.run.ii == 20, "kernel of an abandoned bankless prefetch");
       exit_noise = 0;
+    endtask
+
+    // Tag of bank b, checked whole from kernel to II-1
+    task expect_tag_fields(int bank, int kernel, int state, bit stale, int ii, string where);
+      logic [31:0] data;
+      apb_read(12'(12'h810 + 4 * bank), data);
+      scenario(data[17:0] == {6'(ii - 1), stale, 3'(state), 8'(kernel)},
+               $sformatf("TAG_%0d reads %h, expected kernel %0d state %0d stale %0d II %0d%s", bank, data, kernel,
+                         state, stale, ii, where));
+    endtask
+
+    // One trial of test commit_end on kernel 150, which is not resident, with the loader idle and every bank
+    // empty or holding another kernel. Mode 0 starts it, mode 1 prefetches it and mode 2 prefetches it and
+    // starts it 20 edges later, while the prefetch loads. The command is accepted delay edges after an
+    // apb_clk edge, and the DESC_HI write of the next descriptor is set up at the spacing-th apb_clk edge
+    // after that one, so that it commits at a known edge. load is the count of edges from the command's
+    // acceptance to the edge at which the load's tag turns, and a trial with load -1 makes no write and
+    // measures it. The offset is the commit's edge less the turn's.
+    task commit_trial(int mode, int delay, int spacing, int load, output int offset, output int measured);
+      logic [63:0] old;
+      logic [63:0] next;
+      logic [30:0] first_base;
+      logic [31:0] data;
+      logic [31:0] loads_before;
+      logic [31:0] r;
+      logic        error;
+      longint      reference;
+      longint      accepted;
+      longint      turn;
+      longint      limit;
+      int          bank;
+      int          started;
+      bit          reload;
+      string       where;
+      offset = 0;
+      measured = -1;
+      clear_array();
+      wait_quiet();
+      define_kernel(COMMIT_KERNEL, 4, 1, 0);
+      wait_quiet();
+      old = kernel_descriptor[COMMIT_KERNEL];
+      r = rng.word();
+      next = make_descriptor(kernel_base(COMMIT_KERNEL, kernel_version[COMMIT_KERNEL] + 1), 6, 2, 1, 1, r[17:0]);
+      apb_read(12'h828, loads_before);
+      apb_write(12'(8 * COMMIT_KERNEL), next[31:0]);
+
+      // the command, delay edges after an apb_clk edge
+      @(posedge vif.apb_clk);
+      #(DRIVE);
+      reference = model.apb_edge_count;
+      if (delay > 0)
+        tick(delay);
+      plan_exit(1, 60);
+      started = model.runs_started;
+      if (mode == 0)
+        start(COMMIT_KERNEL);
+      else
+        command(OP_PREFETCH, COMMIT_KERNEL);
+      accepted = model.last_accept_edge;
+      bank = model.job_bank(COMMIT_KERNEL);
+      if (mode == 2) begin
+        tick(20);
+        start(COMMIT_KERNEL);
+      end
+
+      // The commit, and a start's first context at cfg_word, which may come while the write completes. The
+      // context carries the base it was read from, checked as it comes, where the commit's edge is known.
+      first_base = 'x;
+      commit_edge = -1;
+      fork
+        if (load >= 0) begin
+          while (model.apb_edge_count < reference + spacing && !finished)
+            @(posedge vif.apb_clk);
+          #(DRIVE);
+          timed_commit = 1;
+          apb_access(1, 12'(8 * COMMIT_KERNEL + 4), next[63:32], data, error, 1);
+          timed_commit = 0;
+          kernel_version[COMMIT_KERNEL]++;
+          kernel_descriptor[COMMIT_KERNEL] = next;
+          offset = int'(commit_edge - (accepted + load));
+        end
+        if (mode != 1) begin
+          limit = model.now + WAIT_LIMIT;
+          while (vif.cfg_valid !== 4'hf && model.now < limit && !finished)
+            tick();
+          if (vif.cfg_valid === 4'hf) begin
+            first_base = vif.cfg_word[45:15];
+            reload = load >= 0 && commit_edge >= 0 && commit_edge <= accepted + load;
+            scenario(first_base == (reload ? next[30:0] : old[30:0]),
+                     $sformatf("first context of kernel %0d read from base %h, expected the %s descriptor's %h (mode %0d, commit at offset %0d from the tag turn)",
+                               COMMIT_KERNEL, first_base, reload ? "new" : "old", reload ? next[30:0] : old[30:0], mode,
+                               (commit_edge >= 0) ? commit_edge - (accepted + load) : 0));
+          end
+        end
+      join
+      reload = load >= 0 && offset <= 0;
+      where = (load < 0) ? $sformatf(" (mode %0d, no commit)", mode) :
+              $sformatf(" (mode %0d, commit at offset %0d from the tag turn)", mode, offset);
+
+      // A start runs on the new descriptor where the commit came by the turn, else on the tag's copy, which
+      // is stale where a commit came. Its first context at cfg_word carries the base it was loaded from.
+      if (mode != 1) begin
+        if (first_base === 'x)
+          hang({"no context at cfg_word", where});
+        while (model.runs_started == started && model.now < limit && !finished)
+          tick();
+        scenario(model.runs_started > started && model.run.kernel == COMMIT_KERNEL && model.run.ii == (reload ? 6 : 4),
+                 $sformatf("kernel %0d runs II %0d%s", model.run.kernel, model.run.ii, where));
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_RUNNING, load >= 0 && !reload, reload ? 6 : 4,
+                          {" while the kernel runs", where});
+        wait_done();
+        scenario(model.last_done_kernel == COMMIT_KERNEL && model.last_done_status == DONE_EXIT,
+                 {"the kernel ends with its exit", where});
+      end
+      clear_array();
+      wait_quiet();
+      if (load < 0) begin
+        turn = (mode == 1) ? model.job_last_beat(COMMIT_KERNEL) + TURN_EDGES : model.last_first_display - 7;
+        measured = int'(turn - accepted);
+        scenario(turn == model.job_last_beat(COMMIT_KERNEL) + TURN_EDGES,
+                 $sformatf("mode %0d: the tag turns at edge %0d, %0d after the last beat, the model has %0d", mode,
+                           turn, turn - model.job_last_beat(COMMIT_KERNEL), TURN_EDGES));
+      end
+
+      // The bank after the trial: loaded or pending without a commit, loaded with the new descriptor after a
+      // reload, and otherwise empty with stale 1, its kernel and the old copy's II kept
+      if (load < 0)
+        expect_tag_fields(bank, COMMIT_KERNEL, (mode == 1) ? TAG_PENDING : TAG_LOADED, 0, 4, where);
+      else if (reload && mode != 1)
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_LOADED, 0, 6, where);
+      else
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_EMPTY, 1, 4, where);
+
+      // LOADS counts the first load unless the commit came before its turn, and a reload
+      apb_read(12'h828, data);
+      scenario(data - loads_before == 32'(int'(load < 0 || offset >= 0) + int'(reload && mode != 1)),
+               $sformatf("LOADS went from %0d to %0d%s", loads_before, data, where));
+    endtask
+
+    // A descriptor commit swept edge by edge across the end of its kernel's load, for a start's own load, a
+    // prefetch's load and a prefetch's load with a start waiting on it. At the edge of the turn and before it
+    // the commit wins. The first trial of each mode measures the load, the next finds the offset of a delay,
+    // and the others aim at each offset from -COMMIT_SPAN to COMMIT_SPAN. The two clocks' phase moves the
+    // commit by an edge now and then, so each trial counts at the offset it reached, and an offset not
+    // reached is aimed at again, up to COMMIT_ATTEMPTS times.
+    task test_commit_end();
+      int    hits[3][int];
+      int    trials[3];
+      int    load;
+      int    spacing;
+      int    offset;
+      int    base_offset;
+      int    measured;
+      real   ratio;
+      string text;
+      empty_banks();
+      wait_quiet();
+      for (int mode = 0; mode < 3 && !finished; mode++) begin
+        trials[mode] = 0;
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN; target++)
+          hits[mode][target] = 0;
+        commit_trial(mode, 0, 0, -1, offset, load);
+
+        // At delay COMMIT_DELAY the commit comes near the turn. The apb_clk period in core edges is taken
+        // over the last 32 apb_clk edges, which the first trial gives.
+        ratio = real'(model.apb_now_at[model.apb_edge_count % HISTORY] -
+                      model.apb_now_at[(model.apb_edge_count - 32) % HISTORY]) / 32.0;
+        spacing = int'((load + COMMIT_DELAY + 1 - CORE_ACCESS_EDGES) / ratio + 0.5) - 1;
+        commit_trial(mode, COMMIT_DELAY, spacing, load, base_offset, measured);
+        trials[mode]++;
+        if (hits[mode].exists(base_offset))
+          hits[mode][base_offset]++;
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN && !finished; target++) begin
+          int delay;
+          delay = COMMIT_DELAY + base_offset - target;
+          for (int attempt = 0; attempt < COMMIT_ATTEMPTS && hits[mode][target] == 0 && !finished; attempt++) begin
+            if (delay < 0) begin
+              model.fail($sformatf("testbench: mode %0d offset %0d needs delay %0d", mode, target, delay));
+              break;
+            end
+            commit_trial(mode, delay, spacing, load, offset, measured);
+            trials[mode]++;
+            if (hits[mode].exists(offset))
+              hits[mode][offset]++;
+            delay += offset - target;
+          end
+        end
+        text = "";
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN; target++)
+          text = {text, $sformatf(" %0d:%0d", target, hits[mode][target])};
+        $display("commit_end: mode %0d, load of %0d edges, %0d trials, trials per offset from the tag turn:%s", mode,
+                 load, trials[mode], text);
+        for (int target = -COMMIT_NEEDED; target <= COMMIT_NEEDED; target++)
+          scenario(hits[mode][target] > 0, $sformatf("commit_end: mode %0d never committed at offset %0d", mode, target));
+      end
     endtask
 
     // Every register, unmapped addresses, read-only writes, W1C and staging
@@ -3054,6 +3270,7 @@ package helm_bench_pkg;
           "fault_choice": test_fault_choice();
           "backpressure": test_backpressure();
           "rewrite":      test_rewrite();
+          "commit_end":   test_commit_end();
           "apb":          test_apb();
           "resets":       test_resets();
           "reset_ready":  test_reset_ready();
