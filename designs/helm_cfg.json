@@ -67,7 +67,7 @@
       "+test=normal",
       "+test=exits,abort",
       "+test=prefetch,pend_choice",
-      "+test=axi_error,fault_choice",
+      "+test=axi_error,fault_choice,abandon_fault",
       "+test=backpressure",
       "+test=rewrite,commit_end",
       "+test=apb",

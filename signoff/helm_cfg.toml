@@ -220,3 +220,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/commit_after_turn.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abandon_after_fault.patch"
+fails = "bench"

@@ -28,6 +28,11 @@ package helm_bench_pkg;
   localparam int COMMIT_NEEDED = 2;
   localparam int COMMIT_ATTEMPTS = 6;
 
+  // Test abandon_fault: the start's kernel, followed by the two prefetched ones and the fillers, and the
+  // offsets of the failing beat from the abandon
+  localparam int ABANDON_KERNEL = 165;
+  localparam int ABANDON_SPAN = 3;
+
   // Core resets of test reset_read fall at 0.25 ns steps over the four access cycles of a CTRL read
   localparam int READ_RESET_STEPS = 160;
   localparam real READ_RESET_STEP = 0.25;
@@ -1352,6 +1357,108 @@ package helm_bench_pkg;
       $display("fault_choice: %0d trials, bank 0 kept in %0d of the swept ones", trials, kept);
 
       fault_completion();
+    endtask
+
+    // One trial of test abandon_fault. Every bank is pending, and a prefetch of kernel 166 or 167, whichever
+    // ERROR[15:8] does not hold, finds no bank. A start of kernel 165, not resident, is accepted delay edges
+    // after the prefetch and abandons it at the next edge, and beat 9 of the prefetch's burst 4 fails with
+    // the given kind. The offset is the failing beat's edge less the abandon's: a beat taken before the
+    // abandon's edge ends the prefetch failed and is recorded, one taken at it or later is drained.
+    task abandon_trial(int kind, int delay, int fillers[$], output int offset);
+      logic [31:0] prior;
+      logic [31:0] data;
+      int          kernel;
+      int          errors;
+      int          injected;
+      longint      accepted;
+      bit          recorded;
+      string       where;
+      clear_array();
+      wait_quiet();
+      if (!(model.tag_state(0) == TAG_PENDING && model.tag_kernel(0) == fillers[0])) begin
+        prefetch(fillers[0]);
+        wait_quiet();
+      end
+      foreach (fillers[b])
+        scenario(model.tag_state(b) == TAG_PENDING && model.tag_kernel(b) == fillers[b],
+                 $sformatf("bank %0d pending with kernel %0d before the abandon", b, fillers[b]));
+      apb_read(12'h808, prior);
+      kernel = (prior[15:8] == 8'(ABANDON_KERNEL + 1)) ? ABANDON_KERNEL + 2 : ABANDON_KERNEL + 1;
+      errors = model.beat_errors_seen;
+      injected = vif.errors_injected;
+
+      arm_error(kernel, 4, 9, kind);
+      command(OP_PREFETCH, kernel);
+      accepted = model.last_accept_edge;
+      while (model.now + 1 < accepted + delay - 1 && !finished)
+        tick();
+      plan_exit(1, 2);
+      start(ABANDON_KERNEL);
+      scenario(model.last_accept_edge == accepted + delay,
+               $sformatf("start accepted %0d edges after the prefetch, planned %0d", model.last_accept_edge - accepted,
+                         delay));
+      wait_done();
+      clear_array();
+      wait_quiet();
+      vif.error_enable = 0;
+      offset = int'(model.last_beat_error_edge - (accepted + delay + 1));
+      recorded = offset < 0;
+      where = $sformatf(" (kind %0d, failing beat at offset %0d from the abandon)", kind, offset);
+      scenario(vif.errors_injected == injected + 1 && model.beat_errors_seen == errors + 1,
+               {"one failing beat in the prefetch", where});
+
+      // the start loads and runs, into the lowest pending bank
+      scenario(model.last_done_kernel == ABANDON_KERNEL && model.last_done_status == DONE_EXIT,
+               {"the start that abandons the prefetch ends with its exit", where});
+      expect_tag(0, TAG_LOADED, ABANDON_KERNEL);
+      for (int b = 1; b < fillers.size(); b++)
+        expect_tag(b, TAG_PENDING, fillers[b]);
+
+      // ERROR[0] and ERROR[15:8] record the prefetch only where its beat came first
+      apb_read(12'h808, data);
+      scenario(data[0] == recorded && data[15:8] == (recorded ? 8'(kernel) : prior[15:8]),
+               $sformatf("ERROR reads %h, %h before, prefetch of kernel %0d%s", data, prior, kernel, where));
+      if (data[0])
+        apb_write(12'h808, 32'h1);
+    endtask
+
+    // A failing beat of a bankless prefetch swept edge by edge across the edge at which a start that misses
+    // abandons it, for each error kind of the memory. The first trial finds the beat's edge, and the others
+    // step the start so that the beat comes from -ABANDON_SPAN to ABANDON_SPAN edges from the abandon.
+    task test_abandon_fault();
+      int fillers[$];
+      int offset;
+      int beat_after;
+      int trials;
+      int recorded;
+      for (int b = 0; b < banks; b++) begin
+        fillers.push_back(ABANDON_KERNEL + 3 + b);
+        define_kernel(ABANDON_KERNEL + 3 + b, 2, 1, 0);
+      end
+      define_kernel(ABANDON_KERNEL, 4, 1, 0);
+      define_kernel(ABANDON_KERNEL + 1, 24, 2, 1);
+      define_kernel(ABANDON_KERNEL + 2, 24, 2, 1);
+      apb_write(12'h808, 32'h7);
+      empty_banks();
+      foreach (fillers[b]) begin
+        prefetch(fillers[b]);
+        wait_quiet();
+      end
+
+      trials = 0;
+      recorded = 0;
+      abandon_trial(1, 100, fillers, offset);
+      beat_after = 100 + 1 + offset;
+      for (int kind = 1; kind <= 4 && !finished; kind++)
+        for (int target = -ABANDON_SPAN; target <= ABANDON_SPAN && !finished; target++) begin
+          abandon_trial(kind, beat_after - 1 - target, fillers, offset);
+          scenario(offset == target, $sformatf("kind %0d: failing beat at offset %0d from the abandon, planned %0d",
+                                               kind, offset, target));
+          trials++;
+          recorded += offset < 0;
+        end
+      $display("abandon_fault: failing beat %0d edges after the prefetch, %0d trials at offsets %0d to %0d, %0d recorded",
+               beat_after, trials, -ABANDON_SPAN, ABANDON_SPAN, recorded);
     endtask
 
     // Random arready and beat gaps
@@ -3268,6 +3375,7 @@ package helm_bench_pkg;
           "pend_choice":  test_pend_choice();
           "axi_error":    test_axi_error();
           "fault_choice": test_fault_choice();
+          "abandon_fault": test_abandon_fault();
           "backpressure": test_backpressure();
           "rewrite":      test_rewrite();
           "commit_end":   test_commit_end();
