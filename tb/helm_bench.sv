@@ -3217,22 +3217,28 @@ package helm_bench_pkg;
       int kernel_a;
       int kernel_k;
       int kernel_p;
+      int kernel_q;
       int done_hits[int];
       int drain_hits[int];
       int free_hits[int];
+      int abandon_hits[int];
+      int fillers[$];
       int errors;
-      int trials[3];
-      // Room for three full sweeps of about 500 cycles a trial, so a sweep that misses an offset says so
-      vif.watchdog_cycles += 1000000;
-      trials = '{0, 0, 0};
+      int abandoned;
+      int trials[4];
+      // Room for four full sweeps of about 600 cycles a trial, so a sweep that misses an offset says so
+      vif.watchdog_cycles += 1600000;
+      trials = '{0, 0, 0, 0};
       kernel_a = 130;
       kernel_k = 131;
       kernel_p = 132;
+      kernel_q = 133;
       for (int offset = -2; offset <= 3; offset++)
         done_hits[offset] = 0;
       for (int offset = -6; offset <= -1; offset++) begin
         drain_hits[offset] = 0;
         free_hits[offset] = 0;
+        abandon_hits[offset] = 0;
       end
       define_kernel(kernel_a, 1, 1, 0);
 
@@ -3324,14 +3330,71 @@ package helm_bench_pkg;
         end
       end
 
+      // K misses while every bank is pending and the loader holds a bankless prefetch of Q with bursts
+      // outstanding. K abandons it, and its load is handed over in the cycle in which Q's drain ends.
+      empty_banks();
+      for (int b = 0; b < banks; b++) begin
+        fillers.push_back(kernel_q + 1 + b);
+        define_kernel(kernel_q + 1 + b, 2, 1, 0);
+        prefetch(kernel_q + 1 + b);
+        wait_quiet();
+      end
+      define_kernel(kernel_q, 20, 2, 1);
+      for (int trial = 0; trial < HANDOVER_TRIALS && !finished && !every_offset(abandon_hits); trial++) begin
+        int delay;
+        longint accepted;
+        longint first_address;
+        delay = trial % HANDOVER_SPAN;
+        trials[3]++;
+        plan_exit(0, 30);
+        define_kernel(kernel_k, 2, 1, 0);
+        wait_quiet();
+        if (!(model.tag_state(0) == TAG_PENDING && model.tag_kernel(0) == fillers[0])) begin
+          prefetch(fillers[0]);
+          wait_quiet();
+        end
+        abandoned = model.loads_abandoned;
+        status_edges.delete();
+        status_reads.delete();
+        status_reading = 1;
+        first_address = -1;
+        @(posedge vif.apb_clk);
+        #(DRIVE);
+        fork
+          read_status_loop();
+          begin
+            tick(delay);
+            command(OP_PREFETCH, kernel_q);
+            tick(30);
+            start(kernel_k);
+            accepted = model.now;
+            wait_done();
+            status_reading = 0;
+          end
+          while (status_reading) begin
+            tick();
+            if (first_address < 0 && model.pins.arvalid === 1'b1 && model.pins.araddr == burst_address(kernel_k, 0))
+              first_address = model.now;
+          end
+        join
+        scenario(first_address > accepted, "K sends its first address after its start");
+        scenario(model.loads_abandoned == abandoned + 1, "K abandons the bankless prefetch of Q");
+        expect_status(accepted + 2, first_address + 20, 32'h3, first_address, abandon_hits,
+                      "K's first address after an abandoned prefetch's drain");
+      end
+
       $display("status_handover: %0d trials, reads per offset from the done pulse:%s", trials[0], hit_list(done_hits));
       $display("status_handover: %0d trials, reads per offset from K's first address after a drain:%s", trials[1],
                hit_list(drain_hits));
       $display("status_handover: %0d trials, reads per offset from K's first address after a load:%s", trials[2],
                hit_list(free_hits));
+      $display("status_handover: %0d trials, reads per offset from K's first address after an abandoned prefetch's drain:%s",
+               trials[3], hit_list(abandon_hits));
       scenario(every_offset(done_hits), "STATUS reads missed an offset from the done pulse");
       scenario(every_offset(drain_hits), "STATUS reads missed an offset from the first address after a drain");
       scenario(every_offset(free_hits), "STATUS reads missed an offset from the first address after a load");
+      scenario(every_offset(abandon_hits),
+               "STATUS reads missed an offset from the first address after an abandoned prefetch's drain");
       clear_array();
     endtask
 
