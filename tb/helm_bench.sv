@@ -1178,8 +1178,9 @@ package helm_bench_pkg;
 
     // Kernel 40 runs in bank 0 with every other bank pending, and the bankless prefetch of kernel 41 fails
     // about delay cycles after the start. Kinds 1 to 3 fail beat 5 of burst 2, kind 0 is a stray beat once the
-    // FIFO is full. The offset is the failing beat's edge less the edge at which bank 0 turns loaded, and a
-    // beat taken by that edge must leave the bank to kernel 40.
+    // FIFO is full. The offset is the failing beat's edge less the edge at which kernel 40 ends, where its
+    // done pulse rises and bank 0 turns from running to loaded, and a beat taken by that edge must leave the
+    // bank to kernel 40.
     task choice_trial(int kind, int delay, int fillers[$], output int offset);
       logic [31:0] data;
       logic [31:0] tag;
@@ -1211,7 +1212,7 @@ package helm_bench_pkg;
 
       apb_read(12'h810, tag);
       scenario(kept ? (tag[10:8] == 3'(TAG_LOADED) && tag[7:0] == 8'd40) : (tag[10:8] == 3'(TAG_FAILED) && tag[7:0] == 8'd41),
-               $sformatf("kind %0d, failing beat at offset %0d from the tag turn: TAG_0 reads %h, expected %s", kind, offset,
+               $sformatf("kind %0d, failing beat at offset %0d from the end of kernel 40: TAG_0 reads %h, expected %s", kind, offset,
                          tag, kept ? "kernel 40 loaded" : "kernel 41 failed"));
       foreach (fillers[i])
         expect_tag(i + 1, TAG_PENDING, fillers[i]);
