@@ -67,9 +67,9 @@
       "+test=normal",
       "+test=exits,abort",
       "+test=prefetch,pend_choice",
-      "+test=axi_error,fault_choice",
+      "+test=axi_error,fault_choice,abandon_fault",
       "+test=backpressure",
-      "+test=rewrite",
+      "+test=rewrite,commit_end",
       "+test=apb",
       "+test=reset_ready,reset_read,resets",
       "+test=workload",

@@ -31,6 +31,8 @@ package helm_model_pkg;
   // vliw_cmd_ready may rise one edge late where the reset synchronizer takes one edge more
   localparam int READY_LATE_EDGES = 1;
   localparam int FIRST_ADDRESS_WAIT = 40;
+  // A load whose bank was chosen before its data came turns its tag at the fifth edge after its last beat
+  localparam int TURN_EDGES = 5;
   // A start whose load begins at its take chooses the load's bank in the cycle in which a prefetch
   // accepted this many edges after the take is looked up
   localparam int CHOICE_EDGES = 4;
@@ -341,6 +343,8 @@ package helm_model_pkg;
     longint      grace_until;
     longint      first_address_deadline;
     longint      last_activity;
+    longint      abandon_lo;
+    longint      abandon_hi;
   } helm_job_t;
 
   typedef struct {
@@ -394,6 +398,10 @@ package helm_model_pkg;
     logic [63:0] commit_value[256];
     logic [31:0] staging;
 
+    // DESC_HI writes whose commit edge the bench knows, each applied at its edge
+    int          timed_kernel[$];
+    longint      timed_edge[$];
+
     // Core registers
     helm_tag_t    tags[BANKS_MAX];
     helm_timeline tag_history[BANKS_MAX];
@@ -441,6 +449,7 @@ package helm_model_pkg;
     helm_run_t   armed_run;
     longint      first_lo;
     longint      first_hi;
+    bit          wait_issue_reported;
 
     // Bank given to a start's load at its take, the tag it replaced and the acceptance edges of a
     // prefetch that may meet the real choice
@@ -688,6 +697,10 @@ package helm_model_pkg;
       arvalid_rise = -1;
       rready_up = 0;
       out_late_reported = 0;
+      foreach (timed_kernel[i])
+        commit_either(timed_kernel[i]);
+      timed_kernel.delete();
+      timed_edge.delete();
     endfunction
 
     // Helpers on tags
@@ -817,6 +830,8 @@ package helm_model_pkg;
       j.grace_until = NEVER;
       j.first_address_deadline = created + FIRST_ADDRESS_WAIT;
       j.last_activity = created;
+      j.abandon_lo = -1;
+      j.abandon_hi = -1;
       jobs.push_back(j);
       while (jobs.size() > 8 && jobs[0].state != JOB_ACTIVE)
         void'(jobs.pop_front());
@@ -846,7 +861,7 @@ package helm_model_pkg;
     function void set_error_bits(logic [31:0] set_mask, logic [31:0] field_mask, logic [31:0] field_value,
                                  longint earliest, longint latest);
       error_value = (error_value & ~field_mask) | field_value | set_mask;
-      error_unsure = error_unsure & ~set_mask;
+      error_unsure = error_unsure & ~set_mask & ~field_mask;
       for (int i = 0; i < 3; i++)
         if (set_mask[i])
           error_set_latest[i] = latest;
@@ -1195,6 +1210,23 @@ package helm_model_pkg;
       note($sformatf("job %0d failed", jobs[j].id));
     endfunction
 
+    // A failing beat of a bankless job that a start abandons, taken before the abandon's edge, ends the job
+    // failed after all. Where that edge is not known, ERROR may or may not record it.
+    function void fail_before_abandon(int j);
+      logic [31:0] previous;
+      previous = error_value;
+      jobs[j].state = JOB_FAILED;
+      jobs[j].abandon_hi = -1;
+      loads_abandoned--;
+      loads_failed++;
+      set_error_bits(32'h1, 32'h0000_ff00, {16'h0, 8'(jobs[j].kernel), 8'h0}, now, now + FAIL_WINDOW);
+      if (now >= jobs[j].abandon_lo) begin
+        error_unsure = error_unsure | 32'h0000_ff01;
+        error_history.change(error_value, previous, ~error_unsure, now, now + FAIL_WINDOW);
+      end
+      note($sformatf("job %0d failed before its abandon", jobs[j].id));
+    endfunction
+
     // The stray beat came before the tag turned: the load failed at that beat, and what its completion set
     // is taken back
     function void stray_failed();
@@ -1317,6 +1349,7 @@ package helm_model_pkg;
       int j;
       longint n;
       longint d;
+      wait_issue_reported = 0;
       // The slot takes the start no earlier than the grant
       if (grant_pending)
         grant_freed_bank();
@@ -1380,9 +1413,13 @@ package helm_model_pkg;
           give_bank(j, b, take_lo, take_hi + 8);
           return;
         end
-        if (jobs[j].bank < 0)
+        if (jobs[j].bank < 0) begin
+          // The abandon takes effect at the edge after the take, or at the edge after the loader holds the
+          // job without a bank (four edges after the job was handed over) if that comes later
           abandon_job(j, take_hi + 2);
-        else begin
+          jobs[j].abandon_lo = later(take_lo, jobs[j].created + 4);
+          jobs[j].abandon_hi = later(take_hi, jobs[j].begin_hi);
+        end else begin
           start_state = START_WAIT_LOADER;
           return;
         end
@@ -1661,6 +1698,8 @@ package helm_model_pkg;
         end
       end
       j = job_slot(b.job);
+      if (bad && j >= 0 && jobs[j].state == JOB_ABANDONED && now < jobs[j].abandon_hi)
+        fail_before_abandon(j);
       if (j < 0 || jobs[j].state != JOB_ACTIVE)
         return;
       jobs[j].last_activity = now;
@@ -1704,6 +1743,11 @@ package helm_model_pkg;
                        first_lo, first_hi));
         start_state = START_NONE;
         set_tag(armed_run.bank, TAG_LOADED, now, now);
+      end
+      if (pins.cfg_valid !== 4'h0 && !shown.valid && !wait_issue_reported &&
+          (start_state == START_WAIT_LOADER || start_state == START_WAIT_LOAD)) begin
+        fail($sformatf("cfg_valid %b while the start of kernel %0d waits for a load", pins.cfg_valid, start_kernel));
+        wait_issue_reported = 1;
       end
       if (pins.cfg_valid !== {4{shown.valid}})
         fail($sformatf("cfg_valid %b, expected %b", pins.cfg_valid, {4{shown.valid}}));
@@ -2040,6 +2084,7 @@ package helm_model_pkg;
         note("core out of reset");
       end
 
+      apply_timed_commits();
       if (grant_pending && now >= grant_edge)
         grant_freed_bank();
       check_ar();
@@ -2204,7 +2249,62 @@ package helm_model_pkg;
       commit_apply(d, t0);
     endfunction
 
-    function void commit_apply(int d, longint t0);
+    // A DESC_HI write whose commit edge the bench knows lands at that edge, so its meeting with the end of its
+    // kernel's load is decided exactly
+    function void commit_at(int d, logic [31:0] high, longint commit);
+      commit_value[d] = {high, staging};
+      commit_applied[d] = 0;
+      timed_kernel.push_back(d);
+      timed_edge.push_back(commit);
+    endfunction
+
+    function void apply_timed_commits();
+      int d;
+      while (timed_edge.size() > 0 && timed_edge[0] <= now) begin
+        d = timed_kernel.pop_front();
+        void'(timed_edge.pop_front());
+        commit_applied[d] = 1;
+        commit_apply(d, now, 1);
+      end
+    endfunction
+
+    // A timed commit at or before the edge at which its kernel's load turns the tag wins: the tag empties with
+    // stale 1 and a start waiting on the load loads again. LOADS keeps the load only where the two meet at one
+    // edge, since an earlier commit stops it.
+    function bit commit_before_turn(int b, longint commit);
+      int j;
+      longint turn;
+      j = -1;
+      foreach (jobs[i])
+        if (jobs[i].kernel == tags[b].kernel && jobs[i].bank == b && jobs[i].state == JOB_COMPLETE &&
+            !jobs[i].bankless_data)
+          j = i;
+      if (j < 0)
+        return 0;
+      turn = jobs[j].last_beat + TURN_EDGES;
+      if (commit > turn)
+        return 0;
+      if (commit < turn) begin
+        jobs[j].state = JOB_ABANDONED;
+        loads_abandoned++;
+        loads_completed--;
+        loads_count--;
+        loads_history.change(loads_count, loads_count, 32'hffff_ffff, commit, commit + 2);
+      end
+      tags[b].stale = 1;
+      set_tag(b, TAG_EMPTY, commit, commit + 1);
+      if (start_state == START_WAIT_FIRST && start_job == jobs[j].id) begin
+        start_state = START_WAIT_LOADER;
+        take_lo = commit + 1;
+        take_hi = commit + 4;
+      end
+      note($sformatf("commit at edge %0d, %0d from the tag turn of job %0d", commit, commit - turn, jobs[j].id));
+      return 1;
+    endfunction
+
+    function void commit_apply(int d, longint t0, bit timed = 0);
+      longint latest;
+      latest = timed ? t0 + 4 : t0 + COMMIT_WINDOW;
       descriptor_alt[d] = descriptor[d];
       descriptor[d] = commit_value[d];
       descriptor_known[d] = 1;
@@ -2212,35 +2312,36 @@ package helm_model_pkg;
         choice_replaced.stale = 1;
       for (int b = 0; b < banks; b++)
         if (tags[b].kernel == d && tags[b].state == TAG_EMPTY && !tags[b].stale) begin
-          tag_changed_either(b, t0, t0 + COMMIT_WINDOW);
-        end else if (tags[b].kernel == d && tags[b].state != TAG_EMPTY) begin
+          tag_changed_either(b, t0, latest);
+        end else if (tags[b].kernel == d && tags[b].state != TAG_EMPTY &&
+                     !(timed && commit_before_turn(b, t0))) begin
           if (tags[b].state == TAG_RUNNING) begin
             tags[b].stale = 1;
-            tag_changed(b, t0, t0 + COMMIT_WINDOW);
+            tag_changed(b, t0, latest);
           end else begin
             if (tags[b].state == TAG_LOADING) begin
               int j;
               j = active_job();
               if (j >= 0 && jobs[j].bank == b) begin
-                abandon_job(j, t0 + COMMIT_WINDOW);
+                abandon_job(j, latest);
                 if (start_state == START_WAIT_LOAD && start_job == jobs[j].id) begin
                   start_state = START_WAIT_LOADER;
                   take_lo = t0;
-                  take_hi = t0 + COMMIT_WINDOW;
+                  take_hi = latest;
                 end
               end
             end
             tags[b].stale = 1;
-            set_tag(b, TAG_EMPTY, t0, t0 + COMMIT_WINDOW);
+            set_tag(b, TAG_EMPTY, t0, latest);
           end
         end
       begin
         int j;
         j = active_job();
         if (j >= 0 && jobs[j].bank < 0 && jobs[j].kernel == d)
-          abandon_job(j, t0 + COMMIT_WINDOW);
+          abandon_job(j, latest);
       end
-      assign_bankless(t0, t0 + COMMIT_WINDOW);
+      assign_bankless(t0, latest);
     endfunction
 
     // A write cut by either reset may or may not land

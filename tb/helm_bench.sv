@@ -20,6 +20,19 @@ package helm_bench_pkg;
   localparam int HANDOVER_HITS = 2;
   localparam int HANDOVER_TRIALS = 640;
 
+  // Test commit_end: the kernel whose descriptor is committed, the delay of the trial that finds the offset,
+  // the offsets aimed at, the offsets that must each be reached and the trials that may aim at one
+  localparam int COMMIT_KERNEL = 150;
+  localparam int COMMIT_DELAY = 20;
+  localparam int COMMIT_SPAN = 3;
+  localparam int COMMIT_NEEDED = 2;
+  localparam int COMMIT_ATTEMPTS = 6;
+
+  // Test abandon_fault: the start's kernel, followed by the two prefetched ones and the fillers, and the
+  // offsets of the failing beat from the abandon
+  localparam int ABANDON_KERNEL = 165;
+  localparam int ABANDON_SPAN = 3;
+
   // Core resets of test reset_read fall at 0.25 ns steps over the four access cycles of a CTRL read
   localparam int READ_RESET_STEPS = 160;
   localparam real READ_RESET_STEP = 0.25;
@@ -95,6 +108,10 @@ package helm_bench_pkg;
     int          kernel_version[256];
     logic [63:0] kernel_descriptor[256];
 
+    // DESC_HI writes whose commit edge the model is given, and the last such edge
+    bit          timed_commit;
+    longint      commit_edge;
+
     // STATUS reads of test status_handover
     bit          status_reading;
     longint      status_edges[$];
@@ -128,6 +145,8 @@ package helm_bench_pkg;
         exit_lost_pct = 25;
       lost_low_edge = 0;
       setup_end_now = -1;
+      timed_commit = 0;
+      commit_edge = -1;
       starts_issued = 0;
       current_case = "";
       foreach (kernel_version[k])
@@ -285,11 +304,18 @@ package helm_bench_pkg;
       vif.apb_pwdata = wdata;
       t0 = model.now + 1;
       kind = model.decode(address, index);
-      if (write && kind == 1)
+      if (write && kind == 1 && !timed_commit)
         model.commit_begin(index, wdata, t0);
       @(posedge vif.apb_clk);
       apb_edges.push_back(model.now);
       setup_end_now = model.now;
+
+      // A timed commit lands at the fourth core edge after the request rises. Tests time it only where no
+      // descriptor read of the loader can take the table port in that cycle.
+      if (write && kind == 1 && timed_commit) begin
+        commit_edge = setup_end_now + CORE_ACCESS_EDGES;
+        model.commit_at(index, wdata, commit_edge);
+      end
       #(DRIVE);
       setup_edge = model.apb_edge_count;
       vif.apb_penable = 1;
@@ -1152,8 +1178,9 @@ package helm_bench_pkg;
 
     // Kernel 40 runs in bank 0 with every other bank pending, and the bankless prefetch of kernel 41 fails
     // about delay cycles after the start. Kinds 1 to 3 fail beat 5 of burst 2, kind 0 is a stray beat once the
-    // FIFO is full. The offset is the failing beat's edge less the edge at which bank 0 turns loaded, and a
-    // beat taken by that edge must leave the bank to kernel 40.
+    // FIFO is full. The offset is the failing beat's edge less the edge at which kernel 40 ends, where its
+    // done pulse rises and bank 0 turns from running to loaded, and a beat taken by that edge must leave the
+    // bank to kernel 40.
     task choice_trial(int kind, int delay, int fillers[$], output int offset);
       logic [31:0] data;
       logic [31:0] tag;
@@ -1185,7 +1212,7 @@ package helm_bench_pkg;
 
       apb_read(12'h810, tag);
       scenario(kept ? (tag[10:8] == 3'(TAG_LOADED) && tag[7:0] == 8'd40) : (tag[10:8] == 3'(TAG_FAILED) && tag[7:0] == 8'd41),
-               $sformatf("kind %0d, failing beat at offset %0d from the tag turn: TAG_0 reads %h, expected %s", kind, offset,
+               $sformatf("kind %0d, failing beat at offset %0d from the end of kernel 40: TAG_0 reads %h, expected %s", kind, offset,
                          tag, kept ? "kernel 40 loaded" : "kernel 41 failed"));
       foreach (fillers[i])
         expect_tag(i + 1, TAG_PENDING, fillers[i]);
@@ -1331,6 +1358,108 @@ package helm_bench_pkg;
       $display("fault_choice: %0d trials, bank 0 kept in %0d of the swept ones", trials, kept);
 
       fault_completion();
+    endtask
+
+    // One trial of test abandon_fault. Every bank is pending, and a prefetch of kernel 166 or 167, whichever
+    // ERROR[15:8] does not hold, finds no bank. A start of kernel 165, not resident, is accepted delay edges
+    // after the prefetch and abandons it at the next edge, and beat 9 of the prefetch's burst 4 fails with
+    // the given kind. The offset is the failing beat's edge less the abandon's: a beat taken before the
+    // abandon's edge ends the prefetch failed and is recorded, one taken at it or later is drained.
+    task abandon_trial(int kind, int delay, int fillers[$], output int offset);
+      logic [31:0] prior;
+      logic [31:0] data;
+      int          kernel;
+      int          errors;
+      int          injected;
+      longint      accepted;
+      bit          recorded;
+      string       where;
+      clear_array();
+      wait_quiet();
+      if (!(model.tag_state(0) == TAG_PENDING && model.tag_kernel(0) == fillers[0])) begin
+        prefetch(fillers[0]);
+        wait_quiet();
+      end
+      foreach (fillers[b])
+        scenario(model.tag_state(b) == TAG_PENDING && model.tag_kernel(b) == fillers[b],
+                 $sformatf("bank %0d pending with kernel %0d before the abandon", b, fillers[b]));
+      apb_read(12'h808, prior);
+      kernel = (prior[15:8] == 8'(ABANDON_KERNEL + 1)) ? ABANDON_KERNEL + 2 : ABANDON_KERNEL + 1;
+      errors = model.beat_errors_seen;
+      injected = vif.errors_injected;
+
+      arm_error(kernel, 4, 9, kind);
+      command(OP_PREFETCH, kernel);
+      accepted = model.last_accept_edge;
+      while (model.now + 1 < accepted + delay - 1 && !finished)
+        tick();
+      plan_exit(1, 2);
+      start(ABANDON_KERNEL);
+      scenario(model.last_accept_edge == accepted + delay,
+               $sformatf("start accepted %0d edges after the prefetch, planned %0d", model.last_accept_edge - accepted,
+                         delay));
+      wait_done();
+      clear_array();
+      wait_quiet();
+      vif.error_enable = 0;
+      offset = int'(model.last_beat_error_edge - (accepted + delay + 1));
+      recorded = offset < 0;
+      where = $sformatf(" (kind %0d, failing beat at offset %0d from the abandon)", kind, offset);
+      scenario(vif.errors_injected == injected + 1 && model.beat_errors_seen == errors + 1,
+               {"one failing beat in the prefetch", where});
+
+      // the start loads and runs, into the lowest pending bank
+      scenario(model.last_done_kernel == ABANDON_KERNEL && model.last_done_status == DONE_EXIT,
+               {"the start that abandons the prefetch ends with its exit", where});
+      expect_tag(0, TAG_LOADED, ABANDON_KERNEL);
+      for (int b = 1; b < fillers.size(); b++)
+        expect_tag(b, TAG_PENDING, fillers[b]);
+
+      // ERROR[0] and ERROR[15:8] record the prefetch only where its beat came first
+      apb_read(12'h808, data);
+      scenario(data[0] == recorded && data[15:8] == (recorded ? 8'(kernel) : prior[15:8]),
+               $sformatf("ERROR reads %h, %h before, prefetch of kernel %0d%s", data, prior, kernel, where));
+      if (data[0])
+        apb_write(12'h808, 32'h1);
+    endtask
+
+    // A failing beat of a bankless prefetch swept edge by edge across the edge at which a start that misses
+    // abandons it, for each error kind of the memory. The first trial finds the beat's edge, and the others
+    // step the start so that the beat comes from -ABANDON_SPAN to ABANDON_SPAN edges from the abandon.
+    task test_abandon_fault();
+      int fillers[$];
+      int offset;
+      int beat_after;
+      int trials;
+      int recorded;
+      for (int b = 0; b < banks; b++) begin
+        fillers.push_back(ABANDON_KERNEL + 3 + b);
+        define_kernel(ABANDON_KERNEL + 3 + b, 2, 1, 0);
+      end
+      define_kernel(ABANDON_KERNEL, 4, 1, 0);
+      define_kernel(ABANDON_KERNEL + 1, 24, 2, 1);
+      define_kernel(ABANDON_KERNEL + 2, 24, 2, 1);
+      apb_write(12'h808, 32'h7);
+      empty_banks();
+      foreach (fillers[b]) begin
+        prefetch(fillers[b]);
+        wait_quiet();
+      end
+
+      trials = 0;
+      recorded = 0;
+      abandon_trial(1, 100, fillers, offset);
+      beat_after = 100 + 1 + offset;
+      for (int kind = 1; kind <= 4 && !finished; kind++)
+        for (int target = -ABANDON_SPAN; target <= ABANDON_SPAN && !finished; target++) begin
+          abandon_trial(kind, beat_after - 1 - target, fillers, offset);
+          scenario(offset == target, $sformatf("kind %0d: failing beat at offset %0d from the abandon, planned %0d",
+                                               kind, offset, target));
+          trials++;
+          recorded += offset < 0;
+        end
+      $display("abandon_fault: failing beat %0d edges after the prefetch, %0d trials at offsets %0d to %0d, %0d recorded",
+               beat_after, trials, -ABANDON_SPAN, ABANDON_SPAN, recorded);
     endtask
 
     // Random arready and beat gaps
@@ -1506,6 +1635,201 @@ package helm_bench_pkg;
       wait_done();
       scenario(model.run.ii == 20, "kernel of an abandoned bankless prefetch");
       exit_noise = 0;
+    endtask
+
+    // Tag of bank b, checked whole from kernel to II-1
+    task expect_tag_fields(int bank, int kernel, int state, bit stale, int ii, string where);
+      logic [31:0] data;
+      apb_read(12'(12'h810 + 4 * bank), data);
+      scenario(data[17:0] == {6'(ii - 1), stale, 3'(state), 8'(kernel)},
+               $sformatf("TAG_%0d reads %h, expected kernel %0d state %0d stale %0d II %0d%s", bank, data, kernel,
+                         state, stale, ii, where));
+    endtask
+
+    // One trial of test commit_end on kernel 150, which is not resident, with the loader idle and every bank
+    // empty or holding another kernel. Mode 0 starts it, mode 1 prefetches it and mode 2 prefetches it and
+    // starts it 20 edges later, while the prefetch loads. The command is accepted delay edges after an
+    // apb_clk edge, and the DESC_HI write of the next descriptor is set up at the spacing-th apb_clk edge
+    // after that one, so that it commits at a known edge. load is the count of edges from the command's
+    // acceptance to the edge at which the load's tag turns, and a trial with load -1 makes no write and
+    // measures it. The offset is the commit's edge less the turn's.
+    task commit_trial(int mode, int delay, int spacing, int load, output int offset, output int measured);
+      logic [63:0] old;
+      logic [63:0] next;
+      logic [30:0] first_base;
+      logic [31:0] data;
+      logic [31:0] loads_before;
+      logic [31:0] r;
+      logic        error;
+      longint      reference;
+      longint      accepted;
+      longint      turn;
+      longint      limit;
+      int          bank;
+      int          started;
+      bit          reload;
+      string       where;
+      offset = 0;
+      measured = -1;
+      clear_array();
+      wait_quiet();
+      define_kernel(COMMIT_KERNEL, 4, 1, 0);
+      wait_quiet();
+      old = kernel_descriptor[COMMIT_KERNEL];
+      r = rng.word();
+      next = make_descriptor(kernel_base(COMMIT_KERNEL, kernel_version[COMMIT_KERNEL] + 1), 6, 2, 1, 1, r[17:0]);
+      apb_read(12'h828, loads_before);
+      apb_write(12'(8 * COMMIT_KERNEL), next[31:0]);
+
+      // the command, delay edges after an apb_clk edge
+      @(posedge vif.apb_clk);
+      #(DRIVE);
+      reference = model.apb_edge_count;
+      if (delay > 0)
+        tick(delay);
+      plan_exit(1, 60);
+      started = model.runs_started;
+      if (mode == 0)
+        start(COMMIT_KERNEL);
+      else
+        command(OP_PREFETCH, COMMIT_KERNEL);
+      accepted = model.last_accept_edge;
+      bank = model.job_bank(COMMIT_KERNEL);
+      if (mode == 2) begin
+        tick(20);
+        start(COMMIT_KERNEL);
+      end
+
+      // The commit, and a start's first context at cfg_word, which may come while the write completes. The
+      // context carries the base it was read from, checked as it comes, where the commit's edge is known.
+      first_base = 'x;
+      commit_edge = -1;
+      fork
+        if (load >= 0) begin
+          while (model.apb_edge_count < reference + spacing && !finished)
+            @(posedge vif.apb_clk);
+          #(DRIVE);
+          timed_commit = 1;
+          apb_access(1, 12'(8 * COMMIT_KERNEL + 4), next[63:32], data, error, 1);
+          timed_commit = 0;
+          kernel_version[COMMIT_KERNEL]++;
+          kernel_descriptor[COMMIT_KERNEL] = next;
+          offset = int'(commit_edge - (accepted + load));
+        end
+        if (mode != 1) begin
+          limit = model.now + WAIT_LIMIT;
+          while (vif.cfg_valid !== 4'hf && model.now < limit && !finished)
+            tick();
+          if (vif.cfg_valid === 4'hf) begin
+            first_base = vif.cfg_word[45:15];
+            reload = load >= 0 && commit_edge >= 0 && commit_edge <= accepted + load;
+            scenario(first_base == (reload ? next[30:0] : old[30:0]),
+                     $sformatf("first context of kernel %0d read from base %h, expected the %s descriptor's %h (mode %0d, commit at offset %0d from the tag turn)",
+                               COMMIT_KERNEL, first_base, reload ? "new" : "old", reload ? next[30:0] : old[30:0], mode,
+                               (commit_edge >= 0) ? commit_edge - (accepted + load) : 0));
+          end
+        end
+      join
+      reload = load >= 0 && offset <= 0;
+      where = (load < 0) ? $sformatf(" (mode %0d, no commit)", mode) :
+              $sformatf(" (mode %0d, commit at offset %0d from the tag turn)", mode, offset);
+
+      // A start runs on the new descriptor where the commit came by the turn, else on the tag's copy, which
+      // is stale where a commit came. Its first context at cfg_word carries the base it was loaded from.
+      if (mode != 1) begin
+        if (first_base === 'x)
+          hang({"no context at cfg_word", where});
+        while (model.runs_started == started && model.now < limit && !finished)
+          tick();
+        scenario(model.runs_started > started && model.run.kernel == COMMIT_KERNEL && model.run.ii == (reload ? 6 : 4),
+                 $sformatf("kernel %0d runs II %0d%s", model.run.kernel, model.run.ii, where));
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_RUNNING, load >= 0 && !reload, reload ? 6 : 4,
+                          {" while the kernel runs", where});
+        wait_done();
+        scenario(model.last_done_kernel == COMMIT_KERNEL && model.last_done_status == DONE_EXIT,
+                 {"the kernel ends with its exit", where});
+      end
+      clear_array();
+      wait_quiet();
+      if (load < 0) begin
+        turn = (mode == 1) ? model.job_last_beat(COMMIT_KERNEL) + TURN_EDGES : model.last_first_display - 7;
+        measured = int'(turn - accepted);
+        scenario(turn == model.job_last_beat(COMMIT_KERNEL) + TURN_EDGES,
+                 $sformatf("mode %0d: the tag turns at edge %0d, %0d after the last beat, the model has %0d", mode,
+                           turn, turn - model.job_last_beat(COMMIT_KERNEL), TURN_EDGES));
+      end
+
+      // The bank after the trial: loaded or pending without a commit, loaded with the new descriptor after a
+      // reload, and otherwise empty with stale 1, its kernel and the old copy's II kept
+      if (load < 0)
+        expect_tag_fields(bank, COMMIT_KERNEL, (mode == 1) ? TAG_PENDING : TAG_LOADED, 0, 4, where);
+      else if (reload && mode != 1)
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_LOADED, 0, 6, where);
+      else
+        expect_tag_fields(bank, COMMIT_KERNEL, TAG_EMPTY, 1, 4, where);
+
+      // LOADS counts the first load unless the commit came before its turn, and a reload
+      apb_read(12'h828, data);
+      scenario(data - loads_before == 32'(int'(load < 0 || offset >= 0) + int'(reload && mode != 1)),
+               $sformatf("LOADS went from %0d to %0d%s", loads_before, data, where));
+    endtask
+
+    // A descriptor commit swept edge by edge across the end of its kernel's load, for a start's own load, a
+    // prefetch's load and a prefetch's load with a start waiting on it. At the edge of the turn and before it
+    // the commit wins. The first trial of each mode measures the load, the next finds the offset of a delay,
+    // and the others aim at each offset from -COMMIT_SPAN to COMMIT_SPAN. The two clocks' phase moves the
+    // commit by an edge now and then, so each trial counts at the offset it reached, and an offset not
+    // reached is aimed at again, up to COMMIT_ATTEMPTS times.
+    task test_commit_end();
+      int    hits[3][int];
+      int    trials[3];
+      int    load;
+      int    spacing;
+      int    offset;
+      int    base_offset;
+      int    measured;
+      real   ratio;
+      string text;
+      empty_banks();
+      wait_quiet();
+      for (int mode = 0; mode < 3 && !finished; mode++) begin
+        trials[mode] = 0;
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN; target++)
+          hits[mode][target] = 0;
+        commit_trial(mode, 0, 0, -1, offset, load);
+
+        // At delay COMMIT_DELAY the commit comes near the turn. The apb_clk period in core edges is taken
+        // over the last 32 apb_clk edges, which the first trial gives.
+        ratio = real'(model.apb_now_at[model.apb_edge_count % HISTORY] -
+                      model.apb_now_at[(model.apb_edge_count - 32) % HISTORY]) / 32.0;
+        spacing = int'((load + COMMIT_DELAY + 1 - CORE_ACCESS_EDGES) / ratio + 0.5) - 1;
+        commit_trial(mode, COMMIT_DELAY, spacing, load, base_offset, measured);
+        trials[mode]++;
+        if (hits[mode].exists(base_offset))
+          hits[mode][base_offset]++;
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN && !finished; target++) begin
+          int delay;
+          delay = COMMIT_DELAY + base_offset - target;
+          for (int attempt = 0; attempt < COMMIT_ATTEMPTS && hits[mode][target] == 0 && !finished; attempt++) begin
+            if (delay < 0) begin
+              model.fail($sformatf("testbench: mode %0d offset %0d needs delay %0d", mode, target, delay));
+              break;
+            end
+            commit_trial(mode, delay, spacing, load, offset, measured);
+            trials[mode]++;
+            if (hits[mode].exists(offset))
+              hits[mode][offset]++;
+            delay += offset - target;
+          end
+        end
+        text = "";
+        for (int target = -COMMIT_SPAN; target <= COMMIT_SPAN; target++)
+          text = {text, $sformatf(" %0d:%0d", target, hits[mode][target])};
+        $display("commit_end: mode %0d, load of %0d edges, %0d trials, trials per offset from the tag turn:%s", mode,
+                 load, trials[mode], text);
+        for (int target = -COMMIT_NEEDED; target <= COMMIT_NEEDED; target++)
+          scenario(hits[mode][target] > 0, $sformatf("commit_end: mode %0d never committed at offset %0d", mode, target));
+      end
     endtask
 
     // Every register, unmapped addresses, read-only writes, W1C and staging
@@ -2894,22 +3218,28 @@ package helm_bench_pkg;
       int kernel_a;
       int kernel_k;
       int kernel_p;
+      int kernel_q;
       int done_hits[int];
       int drain_hits[int];
       int free_hits[int];
+      int abandon_hits[int];
+      int fillers[$];
       int errors;
-      int trials[3];
-      // Room for three full sweeps of about 500 cycles a trial, so a sweep that misses an offset says so
-      vif.watchdog_cycles += 1000000;
-      trials = '{0, 0, 0};
+      int abandoned;
+      int trials[4];
+      // Room for four full sweeps of about 600 cycles a trial, so a sweep that misses an offset says so
+      vif.watchdog_cycles += 1600000;
+      trials = '{0, 0, 0, 0};
       kernel_a = 130;
       kernel_k = 131;
       kernel_p = 132;
+      kernel_q = 133;
       for (int offset = -2; offset <= 3; offset++)
         done_hits[offset] = 0;
       for (int offset = -6; offset <= -1; offset++) begin
         drain_hits[offset] = 0;
         free_hits[offset] = 0;
+        abandon_hits[offset] = 0;
       end
       define_kernel(kernel_a, 1, 1, 0);
 
@@ -3001,14 +3331,71 @@ package helm_bench_pkg;
         end
       end
 
+      // K misses while every bank is pending and the loader holds a bankless prefetch of Q with bursts
+      // outstanding. K abandons it, and its load is handed over in the cycle in which Q's drain ends.
+      empty_banks();
+      for (int b = 0; b < banks; b++) begin
+        fillers.push_back(kernel_q + 1 + b);
+        define_kernel(kernel_q + 1 + b, 2, 1, 0);
+        prefetch(kernel_q + 1 + b);
+        wait_quiet();
+      end
+      define_kernel(kernel_q, 20, 2, 1);
+      for (int trial = 0; trial < HANDOVER_TRIALS && !finished && !every_offset(abandon_hits); trial++) begin
+        int delay;
+        longint accepted;
+        longint first_address;
+        delay = trial % HANDOVER_SPAN;
+        trials[3]++;
+        plan_exit(0, 30);
+        define_kernel(kernel_k, 2, 1, 0);
+        wait_quiet();
+        if (!(model.tag_state(0) == TAG_PENDING && model.tag_kernel(0) == fillers[0])) begin
+          prefetch(fillers[0]);
+          wait_quiet();
+        end
+        abandoned = model.loads_abandoned;
+        status_edges.delete();
+        status_reads.delete();
+        status_reading = 1;
+        first_address = -1;
+        @(posedge vif.apb_clk);
+        #(DRIVE);
+        fork
+          read_status_loop();
+          begin
+            tick(delay);
+            command(OP_PREFETCH, kernel_q);
+            tick(30);
+            start(kernel_k);
+            accepted = model.now;
+            wait_done();
+            status_reading = 0;
+          end
+          while (status_reading) begin
+            tick();
+            if (first_address < 0 && model.pins.arvalid === 1'b1 && model.pins.araddr == burst_address(kernel_k, 0))
+              first_address = model.now;
+          end
+        join
+        scenario(first_address > accepted, "K sends its first address after its start");
+        scenario(model.loads_abandoned == abandoned + 1, "K abandons the bankless prefetch of Q");
+        expect_status(accepted + 2, first_address + 20, 32'h3, first_address, abandon_hits,
+                      "K's first address after an abandoned prefetch's drain");
+      end
+
       $display("status_handover: %0d trials, reads per offset from the done pulse:%s", trials[0], hit_list(done_hits));
       $display("status_handover: %0d trials, reads per offset from K's first address after a drain:%s", trials[1],
                hit_list(drain_hits));
       $display("status_handover: %0d trials, reads per offset from K's first address after a load:%s", trials[2],
                hit_list(free_hits));
+      $display("status_handover: %0d trials, reads per offset from K's first address after an abandoned prefetch's drain:%s",
+               trials[3], hit_list(abandon_hits));
       scenario(every_offset(done_hits), "STATUS reads missed an offset from the done pulse");
       scenario(every_offset(drain_hits), "STATUS reads missed an offset from the first address after a drain");
       scenario(every_offset(free_hits), "STATUS reads missed an offset from the first address after a load");
+      scenario(every_offset(abandon_hits),
+               "STATUS reads missed an offset from the first address after an abandoned prefetch's drain");
       clear_array();
     endtask
 
@@ -3052,8 +3439,10 @@ package helm_bench_pkg;
           "pend_choice":  test_pend_choice();
           "axi_error":    test_axi_error();
           "fault_choice": test_fault_choice();
+          "abandon_fault": test_abandon_fault();
           "backpressure": test_backpressure();
           "rewrite":      test_rewrite();
+          "commit_end":   test_commit_end();
           "apb":          test_apb();
           "resets":       test_resets();
           "reset_ready":  test_reset_ready();
