@@ -3,36 +3,36 @@ helm_cfg,bench_context_rate_pct,100
 helm_cfg,bench_kernel_gap_cycles,7
 helm_cfg,bench_kernel_load_cycles,2089
 helm_cfg,bench_start_latency_cycles,6
-helm_cfg,cell_area_um2,1822.11
+helm_cfg,cell_area_um2,1857.04
 helm_cfg,core_area_um2,144884
 helm_cfg,die_area_um2,150077
 helm_cfg,excepted_endpoints,472
 helm_cfg,exceptions,8
-helm_cfg,hold_slack_ns,0.002369
+helm_cfg,hold_slack_ns,0.009972
 helm_cfg,max_delays_ns,11.0582
 helm_cfg,period_ns,1.0582
-helm_cfg,power_mw,219.405
-helm_cfg,setup_slack_ns,0.090394
+helm_cfg,power_mw,219.587
+helm_cfg,setup_slack_ns,0.098047
 helm_cfg,synth_cells,5210
 helm_cfg,timed_endpoints,21053
-helm_cfg,wire_length_um,458167
+helm_cfg,wire_length_um,458466
 helm_cfg_b0,bench_context_rate_pct,100
 helm_cfg_b0,bench_kernel_gap_cycles,7
 helm_cfg_b0,bench_kernel_load_cycles,2089
 helm_cfg_b0,bench_start_latency_cycles,6
-helm_cfg_b0,cell_area_um2,1822.11
+helm_cfg_b0,cell_area_um2,1857.04
 helm_cfg_b0,core_area_um2,144884
 helm_cfg_b0,die_area_um2,150077
 helm_cfg_b0,excepted_endpoints,472
 helm_cfg_b0,exceptions,8
-helm_cfg_b0,hold_slack_ns,0.002369
+helm_cfg_b0,hold_slack_ns,0.009972
 helm_cfg_b0,max_delays_ns,11.0173
 helm_cfg_b0,period_ns,1.01725
-helm_cfg_b0,power_mw,223.82
-helm_cfg_b0,setup_slack_ns,0.05424
+helm_cfg_b0,power_mw,224.009
+helm_cfg_b0,setup_slack_ns,0.077629
 helm_cfg_b0,synth_cells,5210
 helm_cfg_b0,timed_endpoints,21053
-helm_cfg_b0,wire_length_um,458167
+helm_cfg_b0,wire_length_um,458466
 helm_cfg_eco,bench_context_rate_pct,100
 helm_cfg_eco,bench_kernel_gap_cycles,7
 helm_cfg_eco,bench_kernel_load_cycles,2089
