@@ -532,7 +532,8 @@ slice views                 written again with each input check raised by the wi
                             behind its pin; release 1.2's views read ``ldst_in`` hold up
                             to 6.8 ps more kindly than the layout gives
 top layout                  laid out again in all layers on release 1.2's floorplan,
-                            channels, bus hops and grid
+                            channels, bus hops and grid, against the slice's hand-off
+                            views, with a clock buffer of its own beside each top SRAM
 top views                   new: a LEF and Liberty views at SS, TT and FF
 ==========================  =============================================================
 
@@ -544,23 +545,25 @@ read ``apb_pslverr`` on an access that a long core reset overtakes, as before.
 ===========================  =================  ================  ============
 figure, release 1.3          A0                 B0                run
 ===========================  =================  ================  ============
-top, static drop             1.29% (VDD)        1.31% (VDD)       P19
-top, workload power          219.4 mW           223.8 mW          P19
+top, static drop             1.29% (VDD)        1.31% (VDD)       P20
+top, workload power          219.6 mW           224.0 mW          P20
 ===========================  =================  ================  ============
 
 =======  ========  ===================  ========  =========  ===========
 level    stepping  verdict              setup SS  hold FF    run
 =======  ========  ===================  ========  =========  ===========
-slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P19
-slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P19
-top      A0        SIGNOFF PASS         +90.4 ps  +2.4 ps    P19
-top      B0        SIGNOFF PASS         +54.2 ps  +2.4 ps    P19
-flat     A0        passed               +89.6 ps  +4.2 ps    P19
-flat     B0        passed               +51.6 ps  +4.2 ps    P19
+slice    A0        SIGNOFF PASS         +8.2 ps   +10.1 ps   P20
+slice    B0        SIGNOFF PASS         +6.8 ps   +9.4 ps    P20
+top      A0        SIGNOFF PASS         +98.0 ps  +10.0 ps   P20
+top      B0        SIGNOFF PASS         +77.6 ps  +10.0 ps   P20
+flat     A0        passed               +98.0 ps  +9.9 ps    P20
+flat     B0        passed               +77.6 ps  +9.9 ps    P20
 =======  ========  ===================  ========  =========  ===========
 
-The top's hold reads +2.4 ps through the slice views, at the slices'
-``ldst_in`` pins, a little on the pessimistic side where the top drives a pin
-harder than the port budgets' driver. Flat timing is the figure to trust for
-those ends. Release 1.3 is signed off and passes its release bars, but it is
-not yet named a release.
+The top's hold reads +10.0 ps at the fast corner through the slice views,
+at an SRAM's data input in the loader, an estimate on the SRAM's typical
+view; its worst end at a slice pin, ``u_slice2/ldst_in[52]``, reads +10.7
+ps, and flat timing +9.9 ps. The top's flow pads the ``ldst_in`` ends
+through the same views that the hand-off carries, so a parent that uses the
+views and one that times the block flat read them alike. Release 1.3 is
+commit 067c2e0 (run P20).

@@ -480,9 +480,9 @@ hops and grid. Release 1.1's change of function took seven of the top's
 spares (see ECO rounds in eco/). Release 1.2 keeps the same clusters, and the
 top's share rose to 2.31% only because its cell count fell by 6,615 hold
 buffers. That is over the 1 to 2% above, a miss that only a new layout of the
-top could mend. Release 1.3 lays the top out again with the same flow, whose
-spare step then placed 16 clusters, 240 cells or 1.63% of the top's cells,
-with every register within 14.1 um of one (run P19).
+top could mend. Release 1.3 lays the top out again with the same spare step,
+which placed 16 clusters, 240 cells or 1.59% of the top's cells, with every
+register within 14.1 um of one (run P20).
 
 Floorplan
 ---------
@@ -651,8 +651,9 @@ release 1.2's top (run P18, eco/helm_cfg_r26). The four mends take the
 reset off the 32 read-data registers and change the logic of three more
 units. We did not try them in metal: release 1.3 changes rtl/, tb/ and model/
 after freeze for these review rows and lays the top out again in all layers,
-on release 1.2's floorplan and with its flow and margins. The slice is not
-touched.
+on release 1.2's floorplan and with its margins. Its flow reads the slice's
+hand-off views and clocks each top SRAM through a buffer of its own (run
+P20). The slice is not touched.
 
 B0 needed less than the budgets above allowed for. At 1,017.25 ps the slice
 of run P8 missed setup by only 2.7 ps, all on paths from its input ports,

@@ -43,8 +43,8 @@ release  level  round    setup WNS         setup TNS   added  moved  resized/swa
 =======  =====  =======  ================  ==========  =====  =====  ================  ===========  ==========
 
 Release 1.3 keeps release 1.2's slice and its B0 round byte for byte. Its top
-is laid out again in all layers (14,738 cells and 7 macros, limit 442), and it
-meets B0 with no round: +54.2 ps of setup at 1,017.25 ps (run P19).
+is laid out again in all layers (15,072 cells and 7 macros, limit 452), and it
+meets B0 with no round: +77.6 ps of setup at 1,017.25 ps (run P20).
 
 Release 1.1 rebuilt the slice with its spare cells, so its round ran again on
 the new base with the same script and bar. It ended at +4.5 ps, with two

@@ -80,4 +80,8 @@ P19 R      helm_cfg    release PASS     +90.4       0          +2.4       0     
 P19 R B0   helm_cfg    release PASS     +54.2       0          +2.4       0           0      125,372    p19-release-1.3.rst
 P19 D      helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p19-release-1.3.rst
 P19 D B0   helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p19-release-1.3.rst
+P20        helm_slice  sign-off PASS    +8.2        0          +10.1      0           0      14,355     p20-release-1.3.rst
+P20 B0     helm_slice  sign-off PASS    +6.8        0          +9.4       0           0      14,355     p20-release-1.3.rst
+P20        helm_cfg    sign-off PASS    +98.0       0          +10.0      0           0      125,407    p20-release-1.3.rst
+P20 B0     helm_cfg    sign-off PASS    +77.6       0          +10.0      0           0      125,407    p20-release-1.3.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================
