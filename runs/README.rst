@@ -84,4 +84,10 @@ P20        helm_slice  sign-off PASS    +8.2        0          +10.1      0     
 P20 B0     helm_slice  sign-off PASS    +6.8        0          +9.4       0           0      14,355     p20-release-1.3.rst
 P20        helm_cfg    sign-off PASS    +98.0       0          +10.0      0           0      125,407    p20-release-1.3.rst
 P20 B0     helm_cfg    sign-off PASS    +77.6       0          +10.0      0           0      125,407    p20-release-1.3.rst
+P20 R      helm_slice  release PASS     +8.2        0          +10.1      0           0      14,355     p20-release-1.3.rst
+P20 R B0   helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p20-release-1.3.rst
+P20 R      helm_cfg    release PASS     +98.0       0          +10.0      0           0      125,407    p20-release-1.3.rst
+P20 R B0   helm_cfg    release PASS     +77.6       0          +10.0      0           0      125,407    p20-release-1.3.rst
+P20 D      helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p20-release-1.3.rst
+P20 D B0   helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p20-release-1.3.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

@@ -202,3 +202,38 @@ configurations, each run beside two DRC draws:
     SIGNOFF PASS helm_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS helm_cfg: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS helm_cfg_b0: 32 passed; not applicable: antenna, rebuilt
+
+Seeds 1 to 4 of the DRC check ran on each top configuration in the same
+build, two draws at a time beside the release runs, 24 to 27 minutes each.
+Every draw passed, with no marker outside the 16 rule classes that stock
+blocks break too (70,874 to 73,348 markers in those), and
+``scripts/drc_windows.py`` counts the distinct windows:
+
+=============  =====================  ================  ==================
+configuration  draws                  distinct windows  release 1.3's P19
+=============  =====================  ================  ==================
+helm_cfg       sign-off, seeds 1-4    816 of 1,534      822
+helm_cfg_b0    sign-off, seeds 1-4    816 of 1,534      822
+=============  =====================  ================  ==================
+
+The rest of the windows were not checked.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=P20`` at commit 47d7ef2 (records only after
+067c2e0) wrote the two steppings' folders from that build:
+
+::
+
+    handoff A0: 28 files in build/handoff/a0, helm_slice SIGNOFF PASS, helm_cfg SIGNOFF PASS
+    handoff B0: 31 files in build/handoff/b0, helm_slice_b0 SIGNOFF PASS, helm_cfg_b0 SIGNOFF PASS
+
+What stays open
+---------------
+
+This run leaves the README's open list as it was, less the two items it
+mends. The top's worst hold end now lies at an SRAM input, whose check comes
+from a typical-only view, so the top's hold figure is an estimate as the
+slice's already was. The top's cell growth beyond the hold cells and the
+SRAM clock buffers (172 cells) was not broken down by cause.
