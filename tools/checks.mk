@@ -323,9 +323,57 @@ checks-clock-gates:
 	done < <(tail -n +3 $(CHECKS_BUILD)/clock_gates/design.txt); \
 	test $$failed -eq 0 && echo "PASS clock_gates"
 
+# Core resets against APB accesses at other core clock periods (review rows
+# R32 to R34). The bench's reset tests run in poppy with clk at each period of
+# CHECKS_RESET_CLOCK_PASS, where they must pass, and at each of
+# CHECKS_RESET_CLOCK_FAIL, where R32 says an access can complete with the data
+# of the one before it, so there they must fail with a reset_ready case. The
+# bench drops rst_n on a 50 ps grid from an apb_clk edge; a period whose clk
+# edges land on that grid drops it in the same step as a clk edge, where the
+# model and the RTL may see the edge on either side of it, so every period
+# here has a half period in ps that is odd and not a multiple of 5, as A0's
+# and B0's have.
+CHECKS_RESET_CLOCK_PASS ?= 1.01725 1.058 1.102 1.202 1.302 1.398 1.498 1.598 2.002 2.998
+CHECKS_RESET_CLOCK_FAIL ?= 4.998
+CHECKS_RESET_CLOCK_TESTS := +test=reset_ready,reset_read,resets
+
+.PHONY: checks-reset-clock
+checks-reset-clock:
+	rm -rf $(CHECKS_BUILD)/reset_clock
+	mkdir -p $(CHECKS_BUILD)/reset_clock
+	python3 -c 'import json; d = json.load(open("$(CHECKS_GATES_DESIGN)")); b = d["bench"]; \
+	  print(" ".join(d["files"] + b["files"]))' > $(CHECKS_BUILD)/reset_clock/sources.txt
+	sources=$$(cat $(CHECKS_BUILD)/reset_clock/sources.txt); failed=0; \
+	for period in $(CHECKS_RESET_CLOCK_PASS); do \
+	  log=$(CHECKS_BUILD)/reset_clock/pass_$$period.log; \
+	  timeout 600 poppy sim -I rtl $$sources --top helm_tb --seed 1 --threads $(CHECKS_THREADS) \
+	    $(CHECKS_RESET_CLOCK_TESTS) +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  cases=$$(grep -c 'FAIL:' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && [ $$cases -eq 0 ]; then \
+	    echo "pass reset_clock: clk at $$period ns, the reset tests pass"; \
+	  else \
+	    echo "FAIL reset_clock: clk at $$period ns, exit $$status, $$cases failed cases, see $$log"; \
+	    grep -m 3 'FAIL:' $$log; failed=1; \
+	  fi; \
+	done; \
+	for period in $(CHECKS_RESET_CLOCK_FAIL); do \
+	  log=$(CHECKS_BUILD)/reset_clock/fail_$$period.log; \
+	  timeout 600 poppy sim -I rtl $$sources --top helm_tb --seed 1 --threads $(CHECKS_THREADS) \
+	    $(CHECKS_RESET_CLOCK_TESTS) +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  cases=$$(grep -c '^reset_ready FAIL:' $$log); \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ $$cases -gt 0 ]; then \
+	    echo "pass reset_clock: clk at $$period ns, outside the clock condition, $$cases reset_ready cases fail as R32 says"; \
+	  else \
+	    echo "FAIL reset_clock: clk at $$period ns, outside the clock condition, exit $$status and $$cases reset_ready cases failed, where R32's failure was expected; see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "PASS reset_clock"
+
 .PHONY: checks
 checks: $(foreach level,$(LEVELS),checks-scan-$(level) checks-slvt-$(level) checks-skew-$(level) checks-clock-tree-$(level)) \
-  checks-reset-rtl checks-reset-netlist checks-reset-pipeline checks-counter checks-clock-gates checks-utilization \
+  checks-reset-rtl checks-reset-netlist checks-reset-pipeline checks-counter checks-clock-gates checks-reset-clock \
+  checks-utilization \
   checks-ndr-spacing \
   checks-flat-timing
 
