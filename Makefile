@@ -32,7 +32,7 @@ ci-banks:
 # Each step is its own make call, so that later steps see the files that earlier ones wrote
 ci-layout:
 	$(MAKE) synth-helm_slice synth-helm_cfg
-	$(MAKE) checks-reset-pipeline checks-counter checks-clock-gates
+	$(MAKE) checks-reset-pipeline checks-counter checks-clock-gates checks-reset-clock
 	$(MAKE) layout-ci $(BUILD)/layout/helm_slice/helm_slice_place.def
 	$(MAKE) layout-helm_slice-views
 	$(MAKE) equiv-placed-helm_slice

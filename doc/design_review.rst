@@ -482,8 +482,10 @@ with them.
        withdraw the request. The specification now gives the clock condition
        that this needs, a ``clk`` period of at most 0.14 times ``apb_clk``'s,
        in place of 0.75, and says what happens beyond it.
-     - The bench runs at A0's and B0's clocks only, and its model checks
-       every access's data; the slower clocks were not simulated
+     - ``make checks-reset-clock`` runs the bench's reset tests with ``clk``
+       at ten periods from 1.017 to 2.998 ns (up to 0.30 times ``apb_clk``'s),
+       where all pass, and at 4.998 ns, where 330 ``reset_ready`` cases fail
+       and reads return other data, as this row says (run P20 record)
    * - R33
      - Third form, ``clk`` stopped during a short reset with an access's
        request out: the core never sees the withdrawal, finds the request

@@ -237,3 +237,55 @@ mends. The top's worst hold end now lies at an SRAM input, whose check comes
 from a typical-only view, so the top's hold figure is an estimate as the
 slice's already was. The top's cell growth beyond the hold cells and the
 SRAM clock buffers (172 cells) was not broken down by cause.
+
+Reset tests at other core clock periods
+---------------------------------------
+
+Review rows R32 to R34 give what a core reset does to a core-register access
+when ``clk`` runs slower than the clock condition of the Helmsmana-CFG
+interface specification, section Resets (a period of at most 0.14 times
+``apb_clk``'s), and until this run none of it was simulated. After the
+sign-off above, the bench's reset tests (``+test=reset_ready,reset_read,
+resets``) were run in the simulator with ``clk`` at other periods. At 1.4 ns,
+right at the bound, 272 cases failed, and the failures followed the bench's
+grid, not the clock: the bench drops ``rst_n`` 0.1 ns plus a multiple of
+0.05 ns after an ``apb_clk`` edge, and at 1.4 ns some ``clk`` edges land on
+that grid. ``rst_n`` then falls in the same time step as a ``clk`` edge, and
+the model and the RTL see the reset one edge apart. That was checked case by
+case for the first failures at 1.4 and 1.3 ns. With a half period in ps that
+is odd and not a multiple of 5, as A0's (529 ps) and B0's (509 ps) are, no
+edge can land on the grid, and every such period passed:
+
+::
+
+    pass reset_clock: clk at 1.01725 ns, the reset tests pass
+    pass reset_clock: clk at 1.058 ns, the reset tests pass
+    pass reset_clock: clk at 1.102 ns, the reset tests pass
+    pass reset_clock: clk at 1.202 ns, the reset tests pass
+    pass reset_clock: clk at 1.302 ns, the reset tests pass
+    pass reset_clock: clk at 1.398 ns, the reset tests pass
+    pass reset_clock: clk at 1.498 ns, the reset tests pass
+    pass reset_clock: clk at 1.598 ns, the reset tests pass
+    pass reset_clock: clk at 2.002 ns, the reset tests pass
+    pass reset_clock: clk at 2.998 ns, the reset tests pass
+    pass reset_clock: clk at 4.998 ns, outside the clock condition, 330 reset_ready cases fail as R32 says
+    PASS reset_clock
+
+At 4.998 ns, half the ``apb_clk`` period, R32's fault shows: accesses
+complete on the acknowledge of their withdrawn request, and reads return other
+data (``CTRL reads 00000003, expected 00000000/00000000``, ``DESC_HI 104
+reads 80010202, expected 80010201``). So the bench passes up to 0.30 times
+the ``apb_clk`` period, above the specification's 0.14, which stays as the
+bound that R32's reasoning gives for every phase; the sweep does not show
+where between 0.30 and 0.50 the failures begin. A stopped ``clk`` (R33) and a
+train of short resets (R34) are still not simulated.
+
+These runs are now ``make checks-reset-clock``, one of the project's checks
+and part of the test command. It was seen to fail on bad inputs:
+``CHECKS_RESET_CLOCK_PASS="4.998 1.4" CHECKS_RESET_CLOCK_FAIL=1.058`` gave
+``FAIL reset_clock: clk at 4.998 ns, exit 1, 330 failed cases``, ``FAIL
+reset_clock: clk at 1.4 ns, exit 1, 272 failed cases`` and ``FAIL
+reset_clock: clk at 1.058 ns, outside the clock condition, exit 0 and 0
+reset_ready cases failed, where R32's failure was expected``, and the target
+ended with an error. The check did not run in P20's ``make signoff``, which
+came before it.
