@@ -246,13 +246,14 @@ when ``clk`` runs slower than the clock condition of the Helmsmana-CFG
 interface specification, section Resets (a period of at most 0.14 times
 ``apb_clk``'s), and until this run none of it was simulated. After the
 sign-off above, the bench's reset tests (``+test=reset_ready,reset_read,
-resets``) were run in the simulator with ``clk`` at other periods. At 1.4 ns,
+resets``) were run with ``clk`` at other periods, first in Verilator as the
+sign-off command builds the bench, then in the simulator. At 1.4 ns,
 right at the bound, 272 cases failed, and the failures followed the bench's
 grid, not the clock: the bench drops ``rst_n`` 0.1 ns plus a multiple of
 0.05 ns after an ``apb_clk`` edge, and at 1.4 ns some ``clk`` edges land on
 that grid. ``rst_n`` then falls in the same time step as a ``clk`` edge, and
-the model and the RTL see the reset one edge apart. That was checked case by
-case for the first failures at 1.4 and 1.3 ns. With a half period in ps that
+the model and the RTL see the reset one edge apart. That was worked out for
+the first failing case at 1.4 ns and the first two at 1.3 ns. With a half period in ps that
 is odd and not a multiple of 5, as A0's (529 ps) and B0's (509 ps) are, no
 edge can land on the grid, and every such period passed:
 
@@ -276,7 +277,7 @@ complete on the acknowledge of their withdrawn request, and reads return other
 data (``CTRL reads 00000003, expected 00000000/00000000``, ``DESC_HI 104
 reads 80010202, expected 80010201``). So the bench passes up to 0.30 times
 the ``apb_clk`` period, above the specification's 0.14, which stays as the
-bound that R32's reasoning gives for every phase; the sweep does not show
+bound that review row R32 derives; the sweep does not show
 where between 0.30 and 0.50 the failures begin. A stopped ``clk`` (R33) and a
 train of short resets (R34) are still not simulated.
 
