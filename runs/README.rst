@@ -88,6 +88,6 @@ P20 R      helm_slice  release PASS     +8.2        0          +10.1      0     
 P20 R B0   helm_slice  release PASS     +6.8        0          +9.4       0           0      14,355     p20-release-1.3.rst
 P20 R      helm_cfg    release PASS     +98.0       0          +10.0      0           0      125,407    p20-release-1.3.rst
 P20 R B0   helm_cfg    release PASS     +77.6       0          +10.0      0           0      125,407    p20-release-1.3.rst
-P20 D      helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p20-release-1.3.rst
-P20 D B0   helm_cfg    DRC seeds 1-4    -           -          -          -           0      -          p20-release-1.3.rst
+P20 D      helm_cfg    DRC seeds 1-9    -           -          -          -           0      -          p20-release-1.3.rst
+P20 D B0   helm_cfg    DRC seeds 1-9    -           -          -          -           0      -          p20-release-1.3.rst
 =========  ==========  ===============  ==========  =========  =========  ==========  =====  =========  =========================

@@ -205,15 +205,19 @@ configurations, each run beside two DRC draws:
 
 Seeds 1 to 4 of the DRC check ran on each top configuration in the same
 build, two draws at a time beside the release runs, 24 to 27 minutes each.
-Every draw passed, with no marker outside the 16 rule classes that stock
-blocks break too (70,874 to 73,348 markers in those), and
-``scripts/drc_windows.py`` counts the distinct windows:
+Seeds 5 to 8 followed, four draws at a time (34 to 36 minutes each), and
+seed 9, two at a time (20 minutes). Every draw passed, with no marker
+outside the 16 rule classes that stock blocks break too (70,874 to 73,673
+markers in those), and ``scripts/drc_windows.py`` counts the distinct
+windows:
 
 =============  =====================  ================  ==================
 configuration  draws                  distinct windows  release 1.3's P19
 =============  =====================  ================  ==================
 helm_cfg       sign-off, seeds 1-4    816 of 1,534      822
+helm_cfg       sign-off, seeds 1-9    1,095 of 1,534    -
 helm_cfg_b0    sign-off, seeds 1-4    816 of 1,534      822
+helm_cfg_b0    sign-off, seeds 1-9    1,095 of 1,534    -
 =============  =====================  ================  ==================
 
 The rest of the windows were not checked.
